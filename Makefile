@@ -1,0 +1,23 @@
+# wigton_pre: checks, flow and hand-off
+
+SIGNOFF_CONFIG := signoff/wigton_pre.toml
+JOBS ?= 4
+
+.PHONY: all bench mutants coverage early ci signoff model
+
+all: bench
+
+-include flow/flow.mk
+-include protocol/model.mk
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only mutants --out build/signoff_mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only coverage --out build/signoff_coverage
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff_full

@@ -1,0 +1,447 @@
+=========================
+Wigton-PRE specification
+=========================
+
+Wigton-PRE is the multicast and mirror replication engine of one match-action
+pipe. It accepts packet descriptors from the ingress deparser, walks each
+packet's replication list in node memory, and sends one replica descriptor per
+copy into four recirculation slot lanes. For every accepted packet it returns
+exactly one copy count to the buffer manager. The block is `wigton_pre`, one
+flat ASAP7 level with 21 SRAM macros, clocked at 1.06 GHz (943 ps) at the SS
+corner (0.63 V, 100 C). The switch holds four copies, one per pipe, so the
+outline and pin order below are part of the pipe floorplan.
+
+The ports and registers are specified in the interface document
+(doc/interface.rst). This document gives the function, the
+microarchitecture, the floorplan and the budgets.
+
+Function
+========
+
+Descriptor
+----------
+
+A descriptor is 96 bits wide. Fields are listed from bit 0 upward.
+
+============== ====== ======= ==================================================
+field          bits   width   meaning
+============== ====== ======= ==================================================
+handle         31:0   32      packet handle, returned with the count
+length         45:32  14      packet length in bytes
+in_port        50:46  5       ingress port
+group          62:51  12      multicast group
+group_valid    63     1       the packet is multicast to ``group``
+excl_id        79:64  16      exclusion ID
+excl_valid     80     1       ``excl_id`` is to be applied
+session        85:81  5       mirror session
+mirror         86     1       the packet is mirrored to ``session``
+meta           95:87  9       metadata, copied into every replica
+============== ====== ======= ==================================================
+
+Group table
+-----------
+
+The group table maps the 4,096 groups to list heads. Group ``g`` belongs to
+walker ``w = g[1:0] ^ g[3:2] ^ g[5:4] ^ g[7:6] ^ g[9:8] ^ g[11:10]``. Each
+walker has its own table of 256 rows of 64 bits, and each row holds four
+16-bit entries. The entry of group ``g`` is in row ``g[11:4]`` of table
+``w``, at entry position ``g[3:2]`` (bits ``16*g[3:2]+15 : 16*g[3:2]``).
+Because the fold fixes ``g[1:0]`` once ``w`` and ``g[11:2]`` are known, every
+entry belongs to exactly one group.
+
+======== ====== ====================================================
+field    bits   meaning
+======== ====== ====================================================
+head     11:0   pointer of the first node
+valid    12     the group has a list
+spare    13     stored and covered by parity, otherwise ignored
+parity   15:14  bit 14 makes bits 6:0 and 14 even, bit 15 makes bits 13:7 and 15 even
+======== ====== ====================================================
+
+Node
+----
+
+A node pointer is 12 bits. The node lies in bank ``ptr[3:0]`` at row
+``ptr[11:4]``, so consecutive pointers fall in different banks.
+
+=========== ====== ===========================================================
+field       bits   meaning
+=========== ====== ===========================================================
+next        11:0   pointer of the next node
+last        12     this is the last node of the list
+rid         28:13  replication ID
+ports       60:29  port bitmap, bit ``p`` for egress port ``p``
+prune_off   61     copies to the ingress port are kept
+parity      63:62  bit 62 makes bits 30:0 and 62 even, bit 63 makes bits 61:31 and 63 even
+=========== ====== ===========================================================
+
+Session table
+-------------
+
+The session table has 32 entries of 46 bits.
+
+=========== ====== ===========================================================
+field       bits   meaning
+=========== ====== ===========================================================
+valid       0      the session is set up
+port        5:1    egress port of the mirror copy
+trunc_len   19:6   length of the mirror copy, at most
+rid         35:20  replication ID of the mirror copy
+meta        44:36  metadata of the mirror copy
+parity      45     makes all 46 bits even
+=========== ====== ===========================================================
+
+Copies
+------
+
+A packet's copies are made in this order, which is the list order:
+
+#. The mirror copy, when ``mirror`` is set and session entry ``session`` is
+   valid with good parity. Its egress port, replication ID and metadata come
+   from the session entry, and its length is ``min(length, trunc_len)``.
+#. For each node of the list in list order, one copy for each set bit ``p``
+   of ``ports``, in ascending ``p``, except that
+
+   * port ``p = in_port`` is pruned unless ``prune_off`` is set, and
+   * every copy of the node is pruned when ``excl_valid`` is set and
+     ``rid = excl_id``.
+
+   Such a copy carries the descriptor's length and metadata and the node's
+   replication ID.
+
+The walk starts at the head of the packet's group entry when ``group_valid``
+is set and the entry is valid with good parity. It ends after a node whose
+``last`` bit is set, at a node with bad parity, or after ``MAX_HOPS`` = 2,047
+nodes. A node with bad parity makes no copies. The node that reaches the hop
+limit makes its copies, and the walk ends there even if ``last`` is clear. A
+packet with ``group_valid`` clear, an invalid entry or an entry with bad
+parity has no walk, and gets only its mirror copy, if any. Each such event is
+counted in a status register (interface document, status registers).
+
+The hop limit makes the largest count 2,047 x 32 + 1 = 65,505, which fits
+the 16-bit count.
+
+Replica
+-------
+
+A replica is 128 bits: 113 bits of fields and 15 bits of parity. No bit is
+constant.
+
+============= ======== ======= =================================================
+field         bits     width   meaning
+============= ======== ======= =================================================
+handle        31:0     32      descriptor's handle
+length        45:32    14      descriptor's length, or the truncated length
+port_high     48:46    3       egress port bits 4:2 (bits 1:0 are the lane)
+rid           64:49    16      node's or session's replication ID
+meta          73:65    9       descriptor's or session's metadata
+in_port       78:74    5       descriptor's ingress port
+group         90:79    12      descriptor's group
+mirror        91       1       this is the mirror copy
+session       96:92    5       descriptor's session field
+copy_index    112:97   16      position of the copy in the packet, from 0
+parity        127:113  15      bit ``113+k`` makes even the field bits ``i`` (0 to 112) with ``i mod 15 = k``
+============= ======== ======= =================================================
+
+The mirror copy has ``copy_index`` 0 when it exists, and the node copies
+follow in list order.
+
+Copy count
+----------
+
+Every accepted descriptor gets exactly one count, on ``cnt0`` for walkers 0
+and 1 and on ``cnt1`` for walkers 2 and 3, carrying the handle and the number
+of replicas made, zero included. The count is sent once the packet's last node
+has been expanded. It can leave ahead of the packet's last replicas, which may
+still wait for slot credit.
+
+Lanes
+-----
+
+A copy to egress port ``p`` leaves on lane ``p mod 4`` (``slotN`` with
+``N = p[1:0]``), so all copies to one port use one lane.
+
+Ordering
+========
+
+The block keeps these orders:
+
+* Within a packet, copies to one lane leave in list order.
+* Copies of two packets of the same group to one egress port leave in the
+  packets' arrival order.
+* Arrival order is the order in which descriptors are accepted. When both
+  ports accept in the same cycle, ``ing0`` is first.
+
+Groups stay with their walker, and each walker expands packets strictly in
+their arrival order, so copies of one group are made in arrival order. Each
+walker's copies enter one queue per lane, and a lane queue is first in, first
+out. The order between packets of different groups, and between different
+lanes, is free.
+
+Throughput
+==========
+
+The block accepts up to two descriptors per cycle. A walker reads at most one
+node per cycle. A walk context issues a node read once every 8 cycles, so a
+walker reads ``min(CONTEXTS/8, 1)`` nodes per cycle while no read is refused.
+Each lane sends one replica per cycle while its credit is high.
+
+Four replicas per cycle are sustained when, over the window measured, all
+four lanes always have copies ready, for example packets of random groups with
+lists of one to three nodes whose ports are spread over the four lanes. These
+cases run slower:
+
+* All copies on one lane: one replica per cycle.
+* A single group, or a single packet, with a long list: one node per 8 cycles,
+  so at most ``copies per node / 8`` replicas per cycle for that walker.
+* Two mirrored descriptors in one cycle: one is delayed a cycle, since the
+  session table is read once a cycle. Likewise two descriptors of one walker.
+* Register-port accesses take one bank or table cycle each.
+
+Flow control
+============
+
+Ingress
+-------
+
+``ingN_ready`` is a registered output, qualified by the reset as described
+under resets. A descriptor is accepted in a cycle in which ``ingN_valid`` and
+``ingN_ready`` are both high at the rising edge. ``ingN_ready`` is high only
+while the traffic-enable bit is set and the block can take two more
+descriptors, so it never drops because of the other port's transfer.
+
+Slot credit
+-----------
+
+``slotN_credit`` is a level: high means that the receiver can take replicas.
+The block registers it at the pin, and loads a replica into the output
+register only while the registered credit is high. So when the credit is low
+at rising edge ``k``, replicas may still be transferred at edges ``k`` and
+``k+1``, and none at ``k+2`` or later until the credit is seen high again.
+The overrun after the credit falls is therefore at most two replicas. The link keeps no count, so a reset of either side alone
+cannot put it out of step.
+
+Copy counts
+-----------
+
+The count ports have no back pressure. Each port can send one count per
+cycle, which is at least the rate at which its two walkers finish packets.
+
+The walk pipeline
+=================
+
+A node read takes exactly 7 cycles from the walker's request register (E0) to
+its node register (E7), for every bank, and a refused read comes back at the
+same time as a refusal. The walker uses the eighth cycle to check parity and
+form the next request, so one context issues once every 8 cycles.
+
+===== ================================================ =========================
+edge  register                                         place
+===== ================================================ =========================
+E0    walker request: valid, bank, row                 walker
+E1    hub request station                              hub
+E2    quadrant request station, per walker             central band, at the quadrant's channels
+E3    SRAM inputs, after one cycle of arbitration      bank pins
+E4    bank output register, with the winner's tag      bank channel
+E5    quadrant return station, 4:1 OR per walker       central band, at the quadrant's channels
+E6    hub return station, 4:1 OR per walker            hub
+E7    walker node register                             walker
+===== ================================================ =========================
+
+Bank ``b`` is in quadrant ``b[3:2]``: 0 north-west, 1 north-east, 2
+south-west, 3 south-east. Returns cannot be stalled, so each return is
+written to its expander's node queue in the cycle after E7, and a walker
+issues a read only when that queue has an entry free for it.
+
+Arbitration
+-----------
+
+Each bank takes at most one access per cycle. A register-port access always
+wins. Among the walkers, walker ``(c div 8) mod 4`` has top priority, where
+``c`` counts core cycles from the end of the core reset, and the others follow
+in increasing walker number, modulo 4. A refused context reissues the same
+read in its next issue slot. With at most 8 busy contexts and no paused
+walk, a refused read is reissued exactly 8 cycles later, so it meets each
+walker's priority turn within four tries, and is granted within 32 cycles
+unless the register port takes the same bank in that cycle.
+
+Walk contexts
+-------------
+
+Each walker has ``CONTEXTS`` contexts (planned 8, range 6 to 12). A context
+holds one packet's walk: the current pointer, the hop count and the packet's
+drain epoch. A context is freed in the cycle its walk ends, and may take the
+next packet of the walker's queue in that cycle. Any ready context may take a
+free issue slot, and a context whose read has just returned comes first, so
+that busy contexts keep their 8-cycle period. A walk pauses while its node
+queue has no free entry.
+
+Expansion
+---------
+
+Each walker has one copy expander. The expander takes the walker's packets in
+arrival order. For the packet at its head it first makes the mirror copy, then
+expands each queued node of the packet's context, and finishes when it reaches
+the entry that ends the walk. In one cycle it can place one copy in each of
+the four lane queues, taking for each lane the lowest remaining port of that
+lane. The count is queued when the end-of-walk entry has been expanded.
+
+Table updates under traffic
+===========================
+
+A register-port write to a table is one access that replaces a whole entry,
+so a walk sees either the old or the new entry, never a mixture. A node is
+read when the walk reaches it, and a group entry is read when the descriptor
+is looked up in ingress, before it waits for a walk context.
+
+A node that has been unlinked may be reused only after every packet that
+could still reach it has ended its walk. The drain marker serves this. A write
+to the drain register marks every descriptor accepted so far. The drain-busy
+status bit is set until each marked packet has ended its walk, including
+packets still in the skid buffers, in lookup or in the walker queues. The host
+unlinks the node, writes the marker, polls until drain-busy is clear, and then
+reuses the node. A marker written while drain-busy is set extends the drain to
+every descriptor accepted up to that write.
+
+Clocks and resets
+=================
+
+============ ========== ==================== ====================
+clock        port       func                 shift
+============ ========== ==================== ====================
+core         ``clk``    943 ps               10 ns
+configuration ``cfg_clk`` 5.0 ns, asynchronous 10 ns
+============ ========== ==================== ====================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode.
+
+Both resets are active low and asserted asynchronously. Each is taken through
+a reset synchronizer in its own domain (two flip-flops with asynchronous
+clear), and the synchronizer's output passes through two ordinary flip-flops,
+so that the reset that the logic sees is asserted and released synchronously
+to its clock. Every other flip-flop has a synchronous reset or none. The
+registers without reset hold data only, and every such register is qualified
+by a valid bit or a handshake that has a reset. Clock gates drive only
+registers without reset, and none is forced on during reset, so that the
+register port's held address and data, the staging register and the
+read-data register keep their values through either reset.
+
+A core reset
+------------
+
+``ing0_ready`` and ``ing1_ready`` fall as soon as ``rst_n`` is asserted,
+through the synchronizer's first asynchronous clear, without waiting for a
+clock edge. They stay low until the host sets the traffic-enable bit again.
+A core reset alone loses every packet that has not yet received its count,
+along with its remaining replicas, and the registered slot credits. The
+tables keep their contents. The buffer manager must treat every handle that
+has no count at a core reset as lost. A register-port transfer that the core
+reset cuts is completed after the reset with the same result, and the sticky
+core-reset bit on the configuration side records that the core was reset.
+
+A configuration reset
+---------------------
+
+A configuration reset alone returns the register-port handshake to idle
+with ``reg_ack`` low. Traffic is not affected. A transfer that the
+configuration reset cuts may or may not have taken effect. Repeating it gives
+the same result, since writes place whole values.
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 32 core cycles, and ``cfg_rst_n`` for
+at least 4 configuration cycles, with both clocks running. The core reset
+needs 4 cycles to pass its synchronizer and timed flip-flops, and 32 core
+cycles (30.2 ns) cover six configuration cycles, enough for the
+configuration side to record the core reset through its own synchronizer.
+Both resets may be asserted together, in either order.
+
+Test
+====
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
+Full scan uses 16 chains, each in one clock domain. The clock gates take their
+test enable from ``scan_en``. The SRAM wrappers hold chip enable and write
+enable off while ``scan_en`` is high, so shifting leaves the tables unchanged.
+The reset synchronizer flip-flops stay out of the chains.
+
+Microarchitecture
+=================
+
+Units
+-----
+
+================================ ===========================================================
+instance                         function
+================================ ===========================================================
+``u_ingress``                    skid buffers, arrival-order queue, group and session lookup, walker queues
+``g_walker[w].u_walker``         walk contexts, issue, node register E7
+``u_hub``                        E1 request stations and E6 return stations
+``g_quad[q].u_quad``             E2 request stations and E5 return stations of quadrant ``q``
+``g_bank[b].u_bank``             arbitration, SRAM (E3), bank output register E4
+``g_expander[w].u_expander``     packet order queue, node queues, pruning, lane queues, count queue
+``u_slots``                      lane scheduler, replica parity, slot and count ports
+``u_reg_cfg``                    register port on ``cfg_clk``
+``u_reg_core``                   register port on ``clk``: table accesses, status, drain epochs
+``u_core_reset``, ``u_cfg_reset`` reset synchronizers
+================================ ===========================================================
+
+SRAMs are instantiated through ``pre_sram_256x64`` and ``pre_sram_32x46``,
+clock gates through ``pre_clock_gate``, and bit synchronizers through
+``pre_sync``.
+
+Ingress
+-------
+
+Each port has a two-entry skid buffer. Both ports write into one
+arrival-order queue, port 0 first, so a stall holds both ports and no
+descriptor can overtake another. The lookup stage takes up to two descriptors
+a cycle from the head of that queue: the second goes with the first only if it
+belongs to another walker and at most one of the two is mirrored. It reads the
+group table of the owning walker and, for a mirrored packet, the session
+table. One cycle later the result is checked and the packet record is written
+to that walker's queue. A descriptor enters lookup only when its walker queue
+has room for it, counting those already in lookup. A register-port access to
+a table takes that table for one cycle, and lookup waits for it.
+
+Packet record
+-------------
+
+The packet record (``packet_t`` in the package) travels from the walker queue
+to the expander's order queue. It holds the descriptor, the head pointer and
+its valid bit, the group-entry error bit, the mirror copy's fields and valid
+bit, the session error bit and the drain epoch.
+
+Unit interfaces
+---------------
+
+============================ ========================== ==========================================================
+signal                       from, to                   meaning
+============================ ========================== ==========================================================
+``start_valid/ready/packet`` ingress, walker ``w``      next packet of walker ``w``, valid/ready
+``order_valid/packet/ctx``   walker, expander           packet started in context ``ctx``; sent in start order
+``order_room``               expander, walker           the order queue can take one more record
+``e0_valid/bank/row``        walker, hub                node read request, E0
+``e6_valid/data``            hub, walker                node return for that walker, loaded into E7; valid low at the expected time means refused
+``entry_valid/ctx/entry``    walker, expander           node queue write (``node_entry_t``), at most one a cycle
+``node_free[ctx]``           expander, walker           free entries of each node queue, registered
+``lane_valid/replica/pop``   expander, slots            head of each lane queue; pop when granted
+``count_valid/handle/copies/pop`` expander, slots       head of the count queue; pop when sent
+``walk_end/walk_end_epoch``  walker, register core      a walk ended (or a packet had none), with its drain epoch
+``accepted[1:0]``            ingress, register core     descriptors accepted this cycle
+``epoch``                    register core, ingress     drain epoch given to accepted descriptors
+``traffic_enable``           register core, ingress     host's traffic-enable bit
+``bank_req_*``, ``bank_done``, ``bank_rdata`` register core, banks    one register-port node access; ``bank_done`` pulses once, a fixed number of cycles later
+``table_req_*``, ``table_done``, ``table_rdata`` register core, ingress  one register-port table access, likewise
+error event pulses           walker, ingress, register core   counted in the status registers
+============================ ========================== ==========================================================
+
+A node queue entry (``node_entry_t``) holds the node's ports, replication ID
+and prune-off bit, and the flags ``has_node``, ``ends_walk``,
+``parity_error`` and ``hop_limit``. A node with bad parity gives an entry with
+``has_node`` clear and ``ends_walk`` set. A packet with no walk gives one
+entry with ``has_node`` clear and ``ends_walk`` set. The walker never writes
+to a full node queue: with ``NODE_DEPTH`` entries a queue, it issues a read
+for a context only when that context's queue keeps a free entry for the
+return, counting the entries that it writes in the same cycle.
