@@ -1,0 +1,24 @@
+module pre_gated_reg #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             load,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  pre_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    q <= d;
+  end
+
+endmodule
