@@ -16,7 +16,7 @@ module pre_expander
   input  logic                     entry_valid,
   input  logic [CTX_W-1:0]         entry_ctx,
   input  node_entry_t              entry,
-  output logic [CONTEXTS-1:0][1:0] node_free,
+  output logic [CONTEXTS-1:0][NODE_FREE_W-1:0] node_free,
 
   output logic [LANES-1:0]         lane_valid,
   output replica_t [LANES-1:0]     lane_replica,
@@ -195,7 +195,7 @@ module pre_expander
   logic [CONTEXTS-1:0]            node_valid;
   stored_node_t [CONTEXTS-1:0]    node_head;
   logic [CONTEXTS-1:0]            node_pop;
-  logic [CONTEXTS-1:0][1:0]       node_count;
+  logic [CONTEXTS-1:0][NODE_FREE_W-1:0] node_count;
 
   assign incoming_node.ends_walk = entry.ends_walk;
   assign incoming_node.has_node = entry.has_node;
@@ -219,7 +219,7 @@ module pre_expander
       .count      (node_count[c])
     );
 
-    assign node_free[c] = 2'(NODE_DEPTH) - node_count[c];
+    assign node_free[c] = NODE_FREE_W'(NODE_DEPTH) - node_count[c];
   end
 
   // packet being fetched

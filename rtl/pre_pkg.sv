@@ -105,7 +105,8 @@ package pre_pkg;
     logic [31:0] ports;
   } node_entry_t;
 
-  localparam int NODE_DEPTH = 2;
+  localparam int NODE_DEPTH = 4;
+  localparam int NODE_FREE_W = $clog2(NODE_DEPTH + 1);
 
   localparam int REPLICA_FIELDS_W = $bits(replica_t);
   localparam int REPLICA_PARITY_W = 15;

@@ -26,7 +26,7 @@ module pre_walker
   output logic                         entry_valid,
   output logic [CTX_W-1:0]             entry_ctx,
   output node_entry_t                  entry,
-  input  logic [CONTEXTS-1:0][1:0]     node_free,
+  input  logic [CONTEXTS-1:0][NODE_FREE_W-1:0] node_free,
 
   output logic                         walk_end,
   output logic                         walk_end_epoch,
@@ -126,7 +126,7 @@ module pre_walker
   logic [CTX_W-1:0] return_ctx;
   logic             returned;
   logic             refused;
-  logic [1:0]       return_free;
+  logic [NODE_FREE_W-1:0] return_free;
   logic [PTR_W-1:0] held_pointer;
   logic [HOP_W-1:0] return_number;
   logic             return_epoch;
@@ -146,7 +146,7 @@ module pre_walker
     return_number = '0;
     return_epoch = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      return_free = return_free | (e7_here[c] ? node_free[c] : 2'd0);
+      return_free = return_free | (e7_here[c] ? node_free[c] : '0);
       held_pointer = held_pointer | (e7_here[c] ? pointer[c] : '0);
       return_number = return_number | (e7_here[c] ? number[c] : '0);
       return_epoch = return_epoch | (e7_here[c] & epoch[c]);
@@ -155,7 +155,7 @@ module pre_walker
 
   assign walk_done = returned & (~e7_good | e7_node.last | e7_final);
   assign advance = returned & e7_good & ~e7_node.last & ~e7_final;
-  assign return_room = return_free > {1'b0, returned};
+  assign return_room = return_free > NODE_FREE_W'(returned);
   assign return_launch = (refused | advance) & return_room;
   assign return_pause = (refused | advance) & ~return_room;
 
@@ -169,7 +169,7 @@ module pre_walker
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      ready[c] = waiting[c] & (node_free[c] != 2'd0);
+      ready[c] = waiting[c] & (node_free[c] != '0);
     end
   end
 
@@ -211,7 +211,7 @@ module pre_walker
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      idle[c] = ~busy[c] & (node_free[c] != 2'd0);
+      idle[c] = ~busy[c] & (node_free[c] != '0);
     end
   end
 
@@ -227,7 +227,7 @@ module pre_walker
   assign idle_any = |idle;
 
   // a context freed now needs one entry for its last node and one for the new walk
-  assign reuse = walk_done & (return_free >= 2'd2);
+  assign reuse = walk_done & (return_free >= NODE_FREE_W'(2));
 
   assign walk_packet = start_packet.head_valid & ~start_packet.group_error;
   assign start_walk = start_valid & order_room & walk_packet & ~return_launch & ~wait_any & (idle_any | reuse);

@@ -199,7 +199,7 @@ module wigton_pre
   logic        [WALKERS-1:0] entry_valid;
   logic        [WALKERS-1:0][CTX_W-1:0] entry_ctx;
   node_entry_t [WALKERS-1:0] entry;
-  logic        [WALKERS-1:0][CONTEXTS-1:0][1:0] node_free;
+  logic        [WALKERS-1:0][CONTEXTS-1:0][NODE_FREE_W-1:0] node_free;
   logic        [WALKERS-1:0][LANES-1:0] lane_valid;
   replica_t    [WALKERS-1:0][LANES-1:0] lane_replica;
   logic        [WALKERS-1:0][LANES-1:0] lane_pop;

@@ -1,0 +1,1742 @@
+`timescale 1ns/1ps
+
+module wigton_pre_tb;
+
+  import pre_model::*;
+  import pre_scoreboard::*;
+
+  localparam int OFF = 0;
+  localparam int ON = 1;
+  localparam int UNKNOWN = 2;
+
+  localparam int CREDIT_HIGH = 0;
+  localparam int CREDIT_LOW = 1;
+  localparam int CREDIT_RANDOM = 2;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         ing0_valid;
+  logic [95:0]  ing0_desc;
+  logic         ing0_ready;
+  logic         ing1_valid;
+  logic [95:0]  ing1_desc;
+  logic         ing1_ready;
+  logic         slot0_valid;
+  logic [127:0] slot0_data;
+  logic         slot0_credit;
+  logic         slot1_valid;
+  logic [127:0] slot1_data;
+  logic         slot1_credit;
+  logic         slot2_valid;
+  logic [127:0] slot2_data;
+  logic         slot2_credit;
+  logic         slot3_valid;
+  logic [127:0] slot3_data;
+  logic         slot3_credit;
+  logic         cnt0_valid;
+  logic [31:0]  cnt0_handle;
+  logic [15:0]  cnt0_copies;
+  logic         cnt1_valid;
+  logic [31:0]  cnt1_handle;
+  logic [15:0]  cnt1_copies;
+  logic         cfg_clk;
+  logic         cfg_rst_n;
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  wigton_pre dut (.*);
+
+  wire [3:0] slot_valid = {slot3_valid, slot2_valid, slot1_valid, slot0_valid};
+  wire [127:0] slot_data[4];
+  assign slot_data[0] = slot0_data;
+  assign slot_data[1] = slot1_data;
+  assign slot_data[2] = slot2_data;
+  assign slot_data[3] = slot3_data;
+  wire [3:0] slot_credit = {slot3_credit, slot2_credit, slot1_credit, slot0_credit};
+
+  // run settings
+  string test;
+  real period_ns;
+  real drive_ns;
+  real cfg_half_ns;
+  real cfg_drive_ns;
+  longint max_cycles;
+
+  scoreboard sb;
+
+  // core side state
+  longint cycle;
+  int core_low_edges;
+  bit core_judging;
+  int enable_state;
+  bit accepted_now[2];
+  bit credit_before[4];
+  bit credit_before2[4];
+  int low_transfers[4];
+  int max_overrun;
+  longint lane_total[4];
+  longint accepted_total;
+  longint counts_total;
+
+  // descriptor senders
+  desc_t send_queue[2][$];
+  bit port_valid[2];
+  desc_t port_desc[2];
+  int gap_percent[2];
+  int withdraw_percent;
+  bit pair_mode;
+  int same_cycle_pairs;
+
+  // traffic generator
+  bit generate_on[2];
+  bit [11:0] port_groups[2][$];
+  int mirror_percent;
+  int excl_percent;
+  int sessions_in_use[$];
+  bit [15:0] rids_in_use[$];
+  int walker_limit;
+  bit balanced;
+  int walker_outstanding[4];
+  bit [31:0] handle_base;
+  longint handles_made;
+
+  // credit drivers
+  int credit_mode[4];
+  int credit_run[4];
+  bit credit_level[4];
+  int credit_low_max;
+  int credit_high_max;
+
+  // register host
+  bit reg_busy;
+  bit in_transfer;
+  bit transfer_core_reset;
+  bit control_pending;
+  bit [31:0] staging;
+  bit reset_seen;
+  event req_raised;
+  int cfg_low_edges;
+  int core_low_cfg_edges;
+  bit cfg_judging;
+  bit ack_before;
+  bit req_before;
+  bit [31:0] rdata_before;
+
+  // table images
+  bit [63:0] row_image[4][256];
+  bit row_dirty[4][256];
+  int node_slots;
+
+  // figures and per-test checks
+  longint latency_bound;
+  longint latency_max;
+
+  function automatic void fail(string message);
+    sb.fail(message);
+  endfunction
+
+  // start of simulation
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    drive_ns = 0.25 * period_ns;
+    cfg_half_ns = 2.5;
+    cfg_drive_ns = 1.0;
+    initialize();
+    fork
+      run_clock();
+      run_cfg_clock();
+      drive_descriptors();
+      drive_credits();
+      drive_scan();
+      watchdog();
+    join_none
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ordering": test_ordering();
+      "errors": test_errors();
+      "flow": test_flow();
+      "regport": test_regport();
+      "arbitration": test_arbitration();
+      "resets": test_resets();
+      "reset_transfer": test_reset_transfer();
+      default: begin
+        $display("BENCH FAIL: no test named %s", test);
+        $finish;
+      end
+    endcase
+  end
+
+  function automatic void initialize();
+    sb = new();
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    ing0_valid = 1'b0;
+    ing1_valid = 1'b0;
+    ing0_desc = '0;
+    ing1_desc = '0;
+    slot0_credit = 1'b1;
+    slot1_credit = 1'b1;
+    slot2_credit = 1'b1;
+    slot3_credit = 1'b1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    max_cycles = 20000;
+    cycle = 0;
+    core_low_edges = 0;
+    core_judging = 1'b0;
+    enable_state = OFF;
+    max_overrun = 0;
+    accepted_total = 0;
+    counts_total = 0;
+    for (int i = 0; i < 2; i++) begin
+      accepted_now[i] = 1'b0;
+      port_valid[i] = 1'b0;
+      port_desc[i] = '0;
+      gap_percent[i] = 0;
+      generate_on[i] = 1'b0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      credit_before[lane] = 1'b1;
+      credit_before2[lane] = 1'b1;
+      low_transfers[lane] = 0;
+      lane_total[lane] = 0;
+      credit_mode[lane] = CREDIT_HIGH;
+      credit_run[lane] = 0;
+      credit_level[lane] = 1'b1;
+      walker_outstanding[lane] = 0;
+    end
+    withdraw_percent = 0;
+    pair_mode = 1'b0;
+    same_cycle_pairs = 0;
+    mirror_percent = 0;
+    excl_percent = 0;
+    walker_limit = 0;
+    balanced = 1'b0;
+    handle_base = $urandom;
+    handles_made = 0;
+    credit_low_max = 8;
+    credit_high_max = 16;
+    reg_busy = 1'b0;
+    in_transfer = 1'b0;
+    transfer_core_reset = 1'b0;
+    control_pending = 1'b0;
+    staging = '0;
+    reset_seen = 1'b1;
+    cfg_low_edges = 0;
+    core_low_cfg_edges = 0;
+    cfg_judging = 1'b0;
+    ack_before = 1'b0;
+    req_before = 1'b0;
+    rdata_before = '0;
+    foreach (row_image[t, r]) begin
+      row_image[t][r] = '0;
+      row_dirty[t][r] = 1'b0;
+    end
+    node_slots = 0;
+    latency_bound = 0;
+    latency_max = 0;
+  endfunction
+
+  // clocks
+  task automatic run_clock();
+    real high_ns;
+    real low_ns;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  endtask
+
+  // odd phase so that the two clocks drift through every alignment
+  task automatic run_cfg_clock();
+    #(1.37);
+    forever begin
+      cfg_clk = 1'b1;
+      #(cfg_half_ns);
+      cfg_clk = 1'b0;
+      #(cfg_half_ns);
+    end
+  endtask
+
+  task automatic drive_scan();
+    forever begin
+      @(posedge clk);
+      #(drive_ns);
+      scan_in = 16'($urandom);
+    end
+  endtask
+
+  task automatic watchdog();
+    forever begin
+      #(1000.0);
+      if (cycle > max_cycles) begin
+        fail($sformatf("watchdog: test %s still running after %0d core cycles", test, cycle));
+        $display("BENCH FAIL: %0d errors", sb.errors);
+        $finish;
+      end
+    end
+  endtask
+
+  // core clock monitor
+  always @(posedge clk) begin
+    cycle++;
+    sb.cycle = cycle;
+    core_edge();
+  end
+
+  function automatic void core_edge();
+    bit credit_now;
+
+    if (!rst_n) core_low_edges++;
+    else core_low_edges = 0;
+    if (core_low_edges >= 5) core_judging = 1'b1;
+    accepted_now[0] = 1'b0;
+    accepted_now[1] = 1'b0;
+
+    if (core_judging) begin
+      if (!rst_n && (ing0_ready || ing1_ready))
+        fail("ingN_ready high at a clock edge while rst_n is low");
+      if (rst_n && enable_state == OFF && (ing0_ready || ing1_ready))
+        fail("ingN_ready high while the traffic-enable bit is clear");
+      if (core_low_edges >= 5 && (slot_valid != 0 || cnt0_valid || cnt1_valid))
+        fail("valid output high while the core is in reset");
+
+      // acceptance, port 0 first
+      if (ing0_valid && ing0_ready) begin
+        void'(sb.accept(desc_t'(ing0_desc)));
+        accepted_now[0] = 1'b1;
+        accepted_total++;
+      end
+      if (ing1_valid && ing1_ready) begin
+        void'(sb.accept(desc_t'(ing1_desc)));
+        accepted_now[1] = 1'b1;
+        accepted_total++;
+      end
+      if (accepted_now[0] && accepted_now[1] && ing0_desc[62:51] == ing1_desc[62:51])
+        same_cycle_pairs++;
+
+      // slot lanes
+      for (int lane = 0; lane < 4; lane++) begin
+        credit_now = slot_credit[lane];
+        if (!credit_now && credit_before[lane]) low_transfers[lane] = 0;
+        if (slot_valid[lane]) begin
+          if (!credit_before[lane] && !credit_before2[lane])
+            fail($sformatf("slot%0d: replica sent although the credit was low at the two previous edges", lane));
+          if (!credit_now) begin
+            low_transfers[lane]++;
+            if (low_transfers[lane] > max_overrun) max_overrun = low_transfers[lane];
+          end
+          void'(sb.replica(lane, slot_data[lane]));
+          lane_total[lane]++;
+        end
+      end
+
+      // counts
+      if (cnt0_valid) count_seen(0, cnt0_handle, cnt0_copies);
+      if (cnt1_valid) count_seen(1, cnt1_handle, cnt1_copies);
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      credit_before2[lane] = credit_before[lane];
+      credit_before[lane] = slot_credit[lane];
+    end
+  endfunction
+
+  function automatic void count_seen(int port, bit [31:0] handle, bit [15:0] copies);
+    packet item;
+    longint latency;
+    item = sb.count(port, handle, copies);
+    counts_total++;
+    if (item == null) return;
+    if (walker_limit > 0 && walker_outstanding[item.walker] > 0) walker_outstanding[item.walker]--;
+    latency = item.count_cycle - item.accepted;
+    if (latency > latency_max) latency_max = latency;
+    if (latency_bound > 0 && latency > latency_bound)
+      fail($sformatf("count of packet seq %0d (walker %0d) came %0d cycles after acceptance, bound %0d",
+                     item.seq, item.walker, latency, latency_bound));
+  endfunction
+
+  // resets seen by the bench
+  always @(negedge rst_n) begin
+    sb.core_reset_begin();
+    enable_state = control_pending ? UNKNOWN : OFF;
+    reset_seen = 1'b1;
+    if (in_transfer) transfer_core_reset = 1'b1;
+    #(0.02);
+    if (core_judging && (ing0_ready || ing1_ready))
+      fail("ingN_ready still high after rst_n fell");
+  end
+
+  always @(posedge rst_n) begin
+    sb.core_reset_end();
+  end
+
+  always @(negedge cfg_rst_n) begin
+    reset_seen = 1'b1;
+  end
+
+  // configuration clock monitor
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_low_edges++;
+    else cfg_low_edges = 0;
+    if (!rst_n) core_low_cfg_edges++;
+    else core_low_cfg_edges = 0;
+    if (cfg_low_edges >= 4) cfg_judging = 1'b1;
+    if (cfg_judging) begin
+      if (!reg_ack && reg_rdata != 0)
+        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+      if (cfg_low_edges >= 4 && reg_ack)
+        fail("reg_ack high during the configuration reset");
+      if (cfg_low_edges == 0 && reg_ack && !ack_before && !req_before)
+        fail("reg_ack rose without a request");
+      // an acknowledge already in its synchronizer may still rise within three cycles of the fall
+      if (cfg_low_edges == 0 && reg_ack && !ack_before && core_low_cfg_edges >= 5)
+        fail($sformatf("reg_ack rose while the core is in reset (rst_n low at the last %0d configuration edges, address %h, %s)",
+                       core_low_cfg_edges, reg_addr, reg_we ? "write" : "read"));
+      if (cfg_low_edges == 0 && !reg_ack && ack_before && req_before && !transfer_core_reset)
+        fail("reg_ack fell while reg_req was high");
+      if (reg_ack && ack_before && reg_rdata != rdata_before)
+        fail("reg_rdata changed while reg_ack was high");
+    end
+    ack_before = reg_ack;
+    req_before = reg_req;
+    rdata_before = reg_rdata;
+  end
+
+  // descriptor ports
+  function automatic bit [31:0] next_handle();
+    handles_made++;
+    return handle_base + 32'(handles_made) * 32'h9E3779B1;
+  endfunction
+
+  function automatic desc_t make_desc(bit [11:0] group);
+    desc_t desc;
+    desc = '0;
+    desc.handle = next_handle();
+    desc.length = 14'($urandom_range(16383, 60));
+    desc.in_port = 5'($urandom);
+    desc.group = group;
+    desc.group_valid = 1'b1;
+    desc.excl_id = 16'($urandom);
+    desc.session = 5'($urandom);
+    desc.meta = 9'($urandom);
+    return desc;
+  endfunction
+
+  function automatic bit generate_desc(int port, output desc_t desc);
+    bit [11:0] choices[$];
+    bit [11:0] group;
+    foreach (port_groups[port][i]) begin
+      group = port_groups[port][i];
+      if (walker_limit == 0 || walker_outstanding[walker_of(group)] < walker_limit) choices.push_back(group);
+    end
+    if (choices.size() == 0) return 1'b0;
+    group = choices[$urandom_range(choices.size() - 1)];
+    desc = make_desc(group);
+    if (balanced) desc.in_port[4:2] = 3'd7;
+    if (sessions_in_use.size() > 0 && $urandom_range(99) < mirror_percent) begin
+      desc.mirror = 1'b1;
+      desc.session = 5'(sessions_in_use[$urandom_range(sessions_in_use.size() - 1)]);
+    end
+    if (rids_in_use.size() > 0 && $urandom_range(99) < excl_percent) begin
+      desc.excl_valid = $urandom_range(3) != 0;
+      desc.excl_id = rids_in_use[$urandom_range(rids_in_use.size() - 1)];
+    end
+    if (walker_limit > 0) walker_outstanding[walker_of(group)]++;
+    return 1'b1;
+  endfunction
+
+  task automatic drive_descriptors();
+    desc_t desc;
+    forever begin
+      @(posedge clk);
+      #(drive_ns);
+      for (int port = 0; port < 2; port++) begin
+        if (accepted_now[port]) port_valid[port] = 1'b0;
+        if (generate_on[port] && send_queue[port].size() < 2 && generate_desc(port, desc))
+          send_queue[port].push_back(desc);
+        if (port_valid[port] && withdraw_percent > 0 && $urandom_range(99) < withdraw_percent) begin
+          send_queue[port].push_front(port_desc[port]);
+          port_valid[port] = 1'b0;
+        end
+      end
+      if (pair_mode) begin
+        if (!port_valid[0] && !port_valid[1] && send_queue[0].size() > 0 && send_queue[1].size() > 0) begin
+          for (int port = 0; port < 2; port++) begin
+            port_desc[port] = send_queue[port].pop_front();
+            port_valid[port] = 1'b1;
+          end
+        end
+      end else begin
+        for (int port = 0; port < 2; port++) begin
+          if (!port_valid[port] && send_queue[port].size() > 0 &&
+              $urandom_range(99) >= gap_percent[port]) begin
+            port_desc[port] = send_queue[port].pop_front();
+            port_valid[port] = 1'b1;
+          end
+        end
+      end
+      // the descriptor bus carries noise while valid is low
+      ing0_valid = port_valid[0];
+      ing0_desc = port_valid[0] ? 96'(port_desc[0]) : {$urandom, $urandom, $urandom};
+      ing1_valid = port_valid[1];
+      ing1_desc = port_valid[1] ? 96'(port_desc[1]) : {$urandom, $urandom, $urandom};
+    end
+  endtask
+
+  // slot receivers
+  task automatic drive_credits();
+    forever begin
+      @(posedge clk);
+      #(drive_ns);
+      for (int lane = 0; lane < 4; lane++) begin
+        case (credit_mode[lane])
+          CREDIT_HIGH: credit_level[lane] = 1'b1;
+          CREDIT_LOW: credit_level[lane] = 1'b0;
+          default: begin
+            if (credit_run[lane] <= 0) begin
+              credit_level[lane] = !credit_level[lane];
+              credit_run[lane] = credit_level[lane] ? $urandom_range(credit_high_max, 1) : $urandom_range(credit_low_max, 1);
+            end
+            credit_run[lane]--;
+          end
+        endcase
+      end
+      slot0_credit = credit_level[0];
+      slot1_credit = credit_level[1];
+      slot2_credit = credit_level[2];
+      slot3_credit = credit_level[3];
+    end
+  endtask
+
+  function automatic void set_credits(int mode);
+    for (int lane = 0; lane < 4; lane++) credit_mode[lane] = mode;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_cfg_cycles(int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
+  task automatic send(int port, desc_t desc);
+    send_queue[port].push_back(desc);
+  endtask
+
+  task automatic wait_sent(int limit);
+    int waited;
+    waited = 0;
+    while (send_queue[0].size() > 0 || send_queue[1].size() > 0 || port_valid[0] || port_valid[1]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("descriptors not accepted within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    generate_on[0] = 1'b0;
+    generate_on[1] = 1'b0;
+    wait_sent(4000);
+  endtask
+
+  task automatic quiesce(int limit);
+    int waited;
+    waited = 0;
+    while (sb.open_packets() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d packets still open %0d cycles after traffic stopped", sb.open_packets(), limit));
+        sb.final_check();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(bit [31:0] handle, int limit);
+    int waited;
+    waited = 0;
+    while (!sb.by_handle.exists(handle) || !sb.by_handle[handle].done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("handle %h not complete after %0d cycles", handle, limit));
+        return;
+      end
+    end
+  endtask
+
+  // register host
+  function automatic bit is_table(bit [15:0] address);
+    return address < 16'h2840;
+  endfunction
+
+  function automatic void on_acknowledge(bit we, bit [15:0] address, bit [31:0] data);
+    bit [63:0] previous;
+    bit [63:0] value;
+    bit known;
+    if (!we) return;
+    if (is_table(address)) begin
+      if (!address[0]) begin
+        staging = data;
+        return;
+      end
+      value = {data, staging};
+      if (address >= 16'h2800) value = {18'b0, data[13:0], staging};
+      known = sb.model.entry_at({address[15:1], 1'b0}, previous);
+      void'(sb.model.commit({address[15:1], 1'b0}, value));
+      if (known) sb.entry_changed({address[15:1], 1'b0}, previous, value);
+      return;
+    end
+    if (address == CONTROL) begin
+      enable_state = data[0] ? ON : OFF;
+      control_pending = 1'b0;
+    end
+    if (address == STATUS && data[0]) reset_seen = 1'b0;
+  endfunction
+
+  // ok is clear when a configuration reset abandoned the transfer
+  task automatic reg_transfer(input bit we, input bit [15:0] address, input bit [31:0] data,
+                              output bit [31:0] rdata, output bit ok);
+    int waited;
+    ok = 1'b0;
+    rdata = '0;
+    while (reg_busy) @(posedge cfg_clk);
+    reg_busy = 1'b1;
+    @(posedge cfg_clk);
+    while (!cfg_rst_n) @(posedge cfg_clk);
+    #(cfg_drive_ns);
+    reg_addr = address;
+    reg_we = we;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    in_transfer = 1'b1;
+    transfer_core_reset = 1'b0;
+    if (we && address == CONTROL) begin
+      enable_state = UNKNOWN;
+      control_pending = 1'b1;
+    end
+    -> req_raised;
+
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (!cfg_rst_n) begin
+        abandon();
+        return;
+      end
+      if (reg_ack) break;
+      if (rst_n) waited++;
+      if (waited > 200) begin
+        fail($sformatf("no reg_ack for %s of address %h", we ? "write" : "read", address));
+        abandon();
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    if (we && rdata != 0) fail($sformatf("reg_rdata %h during the acknowledge of a write", rdata));
+    on_acknowledge(we, address, data);
+
+    // the block keeps its own copy once it has acknowledged
+    #(cfg_drive_ns);
+    reg_req = 1'b0;
+    reg_addr = 16'($urandom);
+    reg_wdata = $urandom;
+    reg_we = 1'($urandom);
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (!cfg_rst_n || !reg_ack) break;
+      if (rst_n) waited++;
+      if (waited > 200) begin
+        fail($sformatf("reg_ack stays high after the request of address %h ended", address));
+        break;
+      end
+    end
+    ok = 1'b1;
+    in_transfer = 1'b0;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic abandon();
+    #(cfg_drive_ns);
+    reg_req = 1'b0;
+    while (!cfg_rst_n) @(posedge cfg_clk);
+    in_transfer = 1'b0;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit ok;
+    do reg_transfer(1'b1, address, data, rdata, ok);
+    while (!ok);
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    bit ok;
+    do reg_transfer(1'b0, address, '0, data, ok);
+    while (!ok);
+  endtask
+
+  task automatic expect_read(bit [15:0] address, bit [31:0] expected, bit [31:0] mask = '1);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  function automatic bit [31:0] table_word(bit [15:0] address);
+    bit [63:0] value;
+    if (!sb.model.entry_at({address[15:1], 1'b0}, value)) fail($sformatf("bench: read of unwritten entry %h", address));
+    return address[0] ? value[63:32] : value[31:0];
+  endfunction
+
+  task automatic check_entry(bit [15:0] address);
+    expect_read({address[15:1], 1'b0}, table_word({address[15:1], 1'b0}));
+    expect_read({address[15:1], 1'b1}, table_word({address[15:1], 1'b1}));
+  endtask
+
+  task automatic write_entry(bit [15:0] address, bit [63:0] value);
+    reg_write(address, value[31:0]);
+    reg_write(address | 16'h1, address >= 16'h2800 ? {18'b0, value[45:32]} : value[63:32]);
+  endtask
+
+  task automatic set_node(bit [11:0] pointer, bit [63:0] value);
+    write_entry(node_address(pointer), value);
+  endtask
+
+  task automatic set_session(int index, bit [45:0] value);
+    write_entry(session_address(index), {18'b0, value});
+  endtask
+
+  function automatic void stage_group(bit [11:0] group, bit [15:0] entry);
+    int table_index;
+    table_index = int'(walker_of(group));
+    row_image[table_index][group[11:4]][16*group[3:2] +: 16] = entry;
+    row_dirty[table_index][group[11:4]] = 1'b1;
+  endfunction
+
+  task automatic flush_groups();
+    foreach (row_dirty[t, r]) begin
+      if (row_dirty[t][r]) begin
+        row_dirty[t][r] = 1'b0;
+        write_entry(group_address(t, r), row_image[t][r]);
+      end
+    end
+  endtask
+
+  task automatic enable_traffic();
+    reg_write(CONTROL, 32'h1);
+  endtask
+
+  task automatic expect_counters(string where);
+    bit [31:0] data[4];
+    int expected[4];
+    string names[4];
+    expected = '{sb.node_errors, sb.hop_limits, sb.group_errors, sb.session_misses};
+    names = '{"NODE_ERRORS", "HOP_LIMITS", "GROUP_ERRORS", "SESSION_MISSES"};
+    for (int i = 0; i < 4; i++) begin
+      reg_read(NODE_ERRORS + 16'(i), data[i]);
+      if (data[i] != 32'(expected[i])) fail($sformatf("%s: %s reads %0d, expected %0d", where, names[i], data[i], expected[i]));
+    end
+  endtask
+
+  // resets
+  task automatic core_reset(int cycles);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(0.5 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset(int cycles);
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    #(cfg_drive_ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // both resets from time zero, longer than their minimum
+  task automatic start_clean();
+    repeat (40) @(posedge clk);
+    #(0.5 * period_ns);
+    cfg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic finish_test();
+    stop_traffic();
+    quiesce(20000);
+    sb.final_check();
+    $display("replicas %0d, counts %0d, accepted %0d, packets lost in resets %0d, cycles %0d",
+             sb.replicas, sb.counts, accepted_total, sb.lost_packets, cycle);
+    if (sb.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", sb.errors);
+    end
+    $finish;
+  endtask
+
+  // table building
+  function automatic bit [11:0] new_node_pointer();
+    bit [11:0] pointer;
+    pointer = {8'(8'h20 + node_slots / 16), 4'(node_slots % 16)};
+    node_slots++;
+    return pointer;
+  endfunction
+
+  // one port on each lane, sometimes one more
+  function automatic bit [31:0] spread_ports();
+    bit [31:0] ports;
+    ports = '0;
+    if (balanced) begin
+      for (int lane = 0; lane < 4; lane++) ports[{3'($urandom_range(6)), 2'(lane)}] = 1'b1;
+      return ports;
+    end
+    for (int lane = 0; lane < 4; lane++) ports[{3'($urandom), 2'(lane)}] = 1'b1;
+    if ($urandom_range(9) < 3) ports[5'($urandom)] = 1'b1;
+    return ports;
+  endfunction
+
+  // chains of three nodes, and a group may start at any node of a chain
+  task automatic build_traffic_tables(int chains, int walkers, int row);
+    bit [11:0] pointers[$];
+    bit [15:0] rid;
+    for (int i = 0; i < chains * 3; i++) pointers.push_back(new_node_pointer());
+    for (int i = 0; i < chains * 3; i++) begin
+      rid = 16'($urandom);
+      rids_in_use.push_back(rid);
+      set_node(pointers[i], make_node(i % 3 == 2 ? 12'($urandom) : pointers[i + 1], i % 3 == 2, rid,
+                                      spread_ports(), $urandom_range(4) == 0));
+    end
+    for (int walker = 0; walker < walkers; walker++) begin
+      for (int position = 0; position < 4; position++) begin
+        stage_group(group_at(walker, row, position),
+                    make_group_entry(pointers[$urandom_range(pointers.size() - 1)], 1'b1, 1'($urandom)));
+        port_groups[0].push_back(group_at(walker, row, position));
+        port_groups[1].push_back(group_at(walker, row, position));
+      end
+    end
+    flush_groups();
+    for (int i = 0; i < 4; i++) begin
+      set_session(i, make_session(1'b1, 5'($urandom), 14'($urandom_range(2000, 64)), 16'($urandom), 9'($urandom)));
+      sessions_in_use.push_back(i);
+    end
+  endtask
+
+  // sustained throughput and the activity for power
+  task automatic test_workload();
+    longint window_start;
+    longint replicas_start;
+    longint lane_start[4];
+    int ready_cycles;
+    real rate;
+    real traffic_start_ns;
+    max_cycles = 12000;
+    start_clean();
+
+    // one port on each lane and no ingress-port pruning, so every node loads the lanes evenly
+    balanced = 1'b1;
+    build_traffic_tables(8, 4, 'h40);
+    enable_traffic();
+    mirror_percent = 0;
+    excl_percent = 10;
+    traffic_start_ns = $realtime;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(300);
+
+    window_start = cycle;
+    replicas_start = sb.replicas;
+    for (int lane = 0; lane < 4; lane++) lane_start[lane] = lane_total[lane];
+    ready_cycles = 0;
+    for (int i = 0; i < 1500; i++) begin
+      @(posedge clk);
+      if (ing0_ready) ready_cycles++;
+    end
+    $display("ready high in %0d of 1500 cycles", ready_cycles);
+    rate = real'(sb.replicas - replicas_start) / real'(cycle - window_start);
+    $display("replicas per lane in the window: %0d %0d %0d %0d", lane_total[0] - lane_start[0], lane_total[1] - lane_start[1],
+             lane_total[2] - lane_start[2], lane_total[3] - lane_start[3]);
+    wait_cycles(1200);
+    $display("FIGURE traffic_start_ns %0.1f", traffic_start_ns);
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    stop_traffic();
+    quiesce(4000);
+    $display("FIGURE replicas_per_cycle %0.3f", rate);
+    if (rate < 4.0) fail($sformatf("sustained rate %0.3f replicas per cycle, below 4.0", rate));
+    expect_counters("workload");
+    finish_test();
+  endtask
+
+  // node read latency of every bank, seen from the slot ports
+  task automatic test_latency();
+    bit [11:0] pointers[17];
+    bit [11:0] groups[4];
+    desc_t desc;
+    packet item;
+    longint interval;
+    int latency[16];
+    int far;
+    max_cycles = 8000;
+    start_clean();
+    for (int i = 0; i < 17; i++) pointers[i] = {8'(8'h30 + i), 4'(i % 16)};
+    for (int i = 0; i < 17; i++) set_node(pointers[i], make_node(i < 16 ? pointers[i + 1] : 12'h000, i == 16, 16'(i), 32'h1 << (4 * (i % 8) + 2), 1'b0));
+    for (int walker = 0; walker < 4; walker++) begin
+      groups[walker] = group_at(walker, 'h31, walker);
+      stage_group(groups[walker], make_group_entry(pointers[0], 1'b1, 1'b0));
+    end
+    flush_groups();
+    enable_traffic();
+    foreach (latency[bank]) latency[bank] = -1;
+
+    for (int walker = 0; walker < 4; walker++) begin
+      desc = make_desc(groups[walker]);
+      desc.in_port = 5'd1;
+      send(walker % 2, desc);
+      wait_done(desc.handle, 600);
+      item = sb.by_handle[desc.handle];
+      // the interval to node i is its bank's read plus one turn cycle
+      for (int i = 1; i < 17; i++) begin
+        if (!item.copy_cycle.exists(i) || !item.copy_cycle.exists(i - 1)) begin
+          fail($sformatf("walker %0d: copy %0d missing", walker, i));
+          continue;
+        end
+        interval = item.copy_cycle[i] - item.copy_cycle[i - 1];
+        if (interval != 8)
+          fail($sformatf("walker %0d, bank %0d: %0d cycles between consecutive nodes, expected 8", walker, i % 16, interval));
+        if (latency[i % 16] >= 0 && latency[i % 16] != int'(interval) - 1)
+          fail($sformatf("bank %0d gives %0d cycles for walker %0d and %0d before", i % 16, interval - 1, walker, latency[i % 16]));
+        if (int'(interval) - 1 > latency[i % 16]) latency[i % 16] = int'(interval) - 1;
+      end
+    end
+
+    far = 0;
+    foreach (latency[bank]) begin
+      $display("bank %0d: node read %0d cycles", bank, latency[bank]);
+      if (latency[bank] != latency[0]) fail($sformatf("bank %0d reads in %0d cycles, bank 0 in %0d", bank, latency[bank], latency[0]));
+      if (latency[bank] > far) far = latency[bank];
+    end
+    $display("FIGURE far_bank_latency_cycles %0d", far);
+    finish_test();
+  endtask
+
+  // ordering within a packet, within a group and between ports
+  task automatic test_ordering();
+    bit [11:0] hot;
+    bit [11:0] group_p;
+    bit [11:0] group_q;
+    bit [11:0] group_s;
+    bit [11:0] group_long;
+    bit [11:0] pointer_hot;
+    bit [11:0] list_p[3];
+    bit [11:0] pointer_q;
+    bit [11:0] pointer_s;
+    bit [11:0] list_long[8];
+    desc_t desc;
+    longint first_cycle;
+    longint last_cycle;
+    longint copies;
+    bit [31:0] burst[$];
+    packet item;
+    real rate;
+    int stalled_while_other_accepts;
+    max_cycles = 12000;
+    start_clean();
+
+    hot = group_at(1, 'h51, 0);
+    pointer_hot = new_node_pointer();
+    set_node(pointer_hot, make_node(12'h0, 1'b1, 16'h0101, 32'h0000_00FF, 1'b0));
+    stage_group(hot, make_group_entry(pointer_hot, 1'b1, 1'b0));
+
+    group_p = group_at(2, 'h52, 0);
+    group_q = group_at(2, 'h52, 1);
+    foreach (list_p[i]) list_p[i] = new_node_pointer();
+    set_node(list_p[0], make_node(list_p[1], 1'b0, 16'h0201, (32'h1 << 5) | (32'h1 << 9) | (32'h1 << 12), 1'b0));
+    set_node(list_p[1], make_node(list_p[2], 1'b0, 16'h0202, (32'h1 << 5) | (32'h1 << 9) | (32'h1 << 20), 1'b0));
+    set_node(list_p[2], make_node(12'h0, 1'b1, 16'h0203, 32'h1 << 5, 1'b0));
+    stage_group(group_p, make_group_entry(list_p[0], 1'b1, 1'b0));
+    pointer_q = new_node_pointer();
+    set_node(pointer_q, make_node(12'h0, 1'b1, 16'h0301, (32'h1 << 5) | (32'h1 << 6), 1'b0));
+    stage_group(group_q, make_group_entry(pointer_q, 1'b1, 1'b0));
+
+    // lane 3 carries the long lists that fill walker 3
+    group_s = group_at(3, 'h53, 0);
+    group_long = group_at(3, 'h53, 1);
+    pointer_s = new_node_pointer();
+    set_node(pointer_s, make_node(12'h0, 1'b1, 16'h0401, (32'h1 << 3) | (32'h1 << 7) | (32'h1 << 10), 1'b0));
+    stage_group(group_s, make_group_entry(pointer_s, 1'b1, 1'b0));
+    foreach (list_long[i]) list_long[i] = new_node_pointer();
+    foreach (list_long[i]) set_node(list_long[i], make_node(i < 7 ? list_long[i + 1] : 12'h0, i == 7, 16'h0500 + 16'(i), 32'h8888_8888, 1'b0));
+    stage_group(group_long, make_group_entry(list_long[0], 1'b1, 1'b0));
+    flush_groups();
+    enable_traffic();
+
+    // hot group burst with one-node lists
+    for (int i = 0; i < 96; i++) begin
+      desc = make_desc(hot);
+      desc.in_port = 5'd31;
+      burst.push_back(desc.handle);
+      send(i % 2, desc);
+    end
+    wait_sent(2000);
+    foreach (burst[i]) wait_done(burst[i], 2000);
+    first_cycle = cycle;
+    last_cycle = 0;
+    copies = 0;
+    foreach (burst[i]) begin
+      item = sb.by_handle[burst[i]];
+      if (item.last_copy_cycle > last_cycle) last_cycle = item.last_copy_cycle;
+      foreach (item.copy_cycle[c]) begin
+        if (item.copy_cycle[c] < first_cycle) first_cycle = item.copy_cycle[c];
+        copies++;
+      end
+    end
+    rate = real'(copies) / real'(last_cycle - first_cycle + 1);
+    $display("FIGURE hot_group_replicas_per_cycle %0.3f", rate);
+    if (rate < 2.0) fail($sformatf("hot group burst runs at %0.3f replicas per cycle; its walks do not overlap", rate));
+
+    // a port in several nodes of one list, and two descriptors of one group in one cycle
+    pair_mode = 1'b1;
+    credit_mode[1] = CREDIT_RANDOM;
+    for (int i = 0; i < 40; i++) begin
+      desc = make_desc(group_p);
+      desc.in_port = 5'(i % 3 == 0 ? 9 : 30);
+      send(0, desc);
+      desc = make_desc(i % 4 == 3 ? group_q : group_p);
+      desc.in_port = 5'd30;
+      send(1, desc);
+    end
+    wait_sent(2000);
+    pair_mode = 1'b0;
+    quiesce(2000);
+    credit_mode[1] = CREDIT_HIGH;
+    if (same_cycle_pairs == 0) fail("case not reached: no two descriptors of one group accepted in one cycle");
+
+    // walker 3 full, port 0 stalled with group S while port 1 offers later descriptors of group S
+    credit_mode[3] = CREDIT_LOW;
+    for (int i = 0; i < 12; i++) send(0, make_desc(group_long));
+    wait_cycles(150);
+    stalled_while_other_accepts = 0;
+    for (int i = 0; i < 6; i++) send(0, make_desc(group_s));
+    wait_cycles(20);
+    for (int i = 0; i < 6; i++) send(1, make_desc(group_s));
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk);
+      if (ing0_valid && !ing0_ready && ing1_valid && ing1_ready) stalled_while_other_accepts++;
+    end
+    credit_mode[3] = CREDIT_HIGH;
+    wait_sent(3000);
+    quiesce(3000);
+    $display("cycles with port 0 stalled while port 1 accepted: %0d", stalled_while_other_accepts);
+    finish_test();
+  endtask
+
+  // error paths and the status counters
+  task automatic test_errors();
+    bit [11:0] node_a[3];
+    bit [11:0] node_b[3];
+    bit [11:0] loop[2];
+    bit [11:0] pruned[2];
+    bit [11:0] excluded[3];
+    bit [11:0] kept;
+    bit [11:0] group_a;
+    bit [11:0] group_b;
+    bit [11:0] group_bad_head;
+    bit [11:0] group_loop;
+    bit [11:0] group_invalid;
+    bit [11:0] group_parity_low;
+    bit [11:0] group_parity_high;
+    bit [11:0] group_pruned;
+    bit [11:0] group_excluded;
+    bit [11:0] group_kept;
+    bit [63:0] word;
+    bit [15:0] entry;
+    bit [45:0] session;
+    desc_t desc;
+    bit [31:0] loop_handle;
+    max_cycles = 24000;
+    start_clean();
+
+    // bad parity in the low half, then in the high half
+    foreach (node_a[i]) node_a[i] = new_node_pointer();
+    foreach (node_b[i]) node_b[i] = new_node_pointer();
+    set_node(node_a[0], make_node(node_a[1], 1'b0, 16'h1001, (32'h1 << 1) | (32'h1 << 6), 1'b0));
+    word = make_node(node_a[2], 1'b0, 16'h1002, 32'h1 << 2, 1'b0);
+    word[62] = !word[62];
+    set_node(node_a[1], word);
+    set_node(node_a[2], make_node(12'h0, 1'b1, 16'h1003, 32'h1 << 3, 1'b0));
+    set_node(node_b[0], make_node(node_b[1], 1'b0, 16'h1101, (32'h1 << 8) | (32'h1 << 13), 1'b0));
+    word = make_node(node_b[2], 1'b0, 16'h1102, 32'h1 << 14, 1'b0);
+    word[63] = !word[63];
+    set_node(node_b[1], word);
+    set_node(node_b[2], make_node(12'h0, 1'b1, 16'h1103, 32'h1 << 15, 1'b0));
+    group_a = group_at(0, 'h61, 0);
+    group_b = group_at(0, 'h61, 1);
+    group_bad_head = group_at(0, 'h61, 2);
+    stage_group(group_a, make_group_entry(node_a[0], 1'b1, 1'b0));
+    stage_group(group_b, make_group_entry(node_b[0], 1'b1, 1'b1));
+    stage_group(group_bad_head, make_group_entry(node_b[1], 1'b1, 1'b0));
+
+    // a loop that only the hop limit ends, with every port set
+    foreach (loop[i]) loop[i] = new_node_pointer();
+    set_node(loop[0], make_node(loop[1], 1'b0, 16'h1201, 32'hFFFF_FFFF, 1'b1));
+    set_node(loop[1], make_node(loop[0], 1'b0, 16'h1202, 32'hFFFF_FFFF, 1'b1));
+    group_loop = group_at(1, 'h62, 0);
+    stage_group(group_loop, make_group_entry(loop[0], 1'b1, 1'b0));
+
+    // group entries that start no walk
+    group_invalid = group_at(2, 'h63, 0);
+    group_parity_low = group_at(2, 'h63, 1);
+    group_parity_high = group_at(2, 'h63, 2);
+    stage_group(group_invalid, make_group_entry(node_a[0], 1'b0, 1'b0));
+    entry = make_group_entry(node_a[0], 1'b1, 1'b0);
+    entry[14] = !entry[14];
+    stage_group(group_parity_low, entry);
+    entry = make_group_entry(node_a[0], 1'b1, 1'b1);
+    entry[15] = !entry[15];
+    stage_group(group_parity_high, entry);
+
+    // ingress pruning, exclusion and prune-off
+    foreach (pruned[i]) pruned[i] = new_node_pointer();
+    set_node(pruned[0], make_node(pruned[1], 1'b0, 16'h1301, 32'h1 << 9, 1'b0));
+    set_node(pruned[1], make_node(12'h0, 1'b1, 16'h1302, 32'h1 << 9, 1'b0));
+    group_pruned = group_at(3, 'h64, 0);
+    stage_group(group_pruned, make_group_entry(pruned[0], 1'b1, 1'b0));
+    foreach (excluded[i]) excluded[i] = new_node_pointer();
+    set_node(excluded[0], make_node(excluded[1], 1'b0, 16'hA5A5, (32'h1 << 2) | (32'h1 << 5), 1'b0));
+    set_node(excluded[1], make_node(excluded[2], 1'b0, 16'h5A5A, 32'h1 << 11, 1'b0));
+    set_node(excluded[2], make_node(12'h0, 1'b1, 16'hA5A5, (32'h1 << 12) | (32'h1 << 17), 1'b0));
+    group_excluded = group_at(3, 'h64, 1);
+    stage_group(group_excluded, make_group_entry(excluded[0], 1'b1, 1'b0));
+    kept = new_node_pointer();
+    set_node(kept, make_node(12'h0, 1'b1, 16'h1401, (32'h1 << 4) | (32'h1 << 14), 1'b1));
+    group_kept = group_at(3, 'h64, 2);
+    stage_group(group_kept, make_group_entry(kept, 1'b1, 1'b0));
+    flush_groups();
+
+    // valid, invalid, bad-parity and untruncated sessions
+    set_session(0, make_session(1'b1, 5'd21, 14'd100, 16'hBEEF, 9'h1A5));
+    set_session(1, make_session(1'b0, 5'd22, 14'd100, 16'hBEE0, 9'h0F0));
+    session = make_session(1'b1, 5'd23, 14'd100, 16'hBEE1, 9'h10F);
+    session[45] = !session[45];
+    set_session(2, session);
+    set_session(3, make_session(1'b1, 5'd7, 14'h3FFF, 16'hBEE2, 9'h155));
+    enable_traffic();
+
+    // the longest walk with a mirror copy gives 2,047 x 32 + 1 = 65,505 copies
+    desc = make_desc(group_loop);
+    desc.mirror = 1'b1;
+    desc.session = 5'd3;
+    loop_handle = desc.handle;
+    send(0, desc);
+    wait_cycles(4);
+
+    for (int round = 0; round < 3; round++) begin
+      send(0, make_desc(group_a));
+      send(1, make_desc(group_b));
+      send(0, make_desc(group_bad_head));
+
+      // group_valid clear, with and without a mirror copy
+      desc = make_desc(group_a);
+      desc.group_valid = 1'b0;
+      desc.mirror = 1'b1;
+      desc.session = 5'd0;
+      desc.length = 14'(round == 0 ? 50 : 3000);
+      send(1, desc);
+      desc = make_desc(group_b);
+      desc.group_valid = 1'b0;
+      send(0, desc);
+
+      desc = make_desc(group_invalid);
+      desc.mirror = round == 1;
+      desc.session = 5'd0;
+      send(1, desc);
+      desc = make_desc(group_parity_low);
+      send(0, desc);
+      desc = make_desc(group_parity_high);
+      desc.mirror = 1'b1;
+      desc.session = 5'd3;
+      send(1, desc);
+
+      // sessions that give no mirror copy
+      desc = make_desc(group_kept);
+      desc.mirror = 1'b1;
+      desc.session = 5'(1 + round % 2);
+      send(0, desc);
+
+      // every copy pruned
+      desc = make_desc(group_pruned);
+      desc.in_port = 5'd9;
+      send(1, desc);
+      desc = make_desc(group_pruned);
+      desc.in_port = 5'd10;
+      send(0, desc);
+
+      // exclusion
+      desc = make_desc(group_excluded);
+      desc.excl_valid = 1'b1;
+      desc.excl_id = 16'hA5A5;
+      send(1, desc);
+      desc = make_desc(group_excluded);
+      desc.excl_valid = 1'b0;
+      desc.excl_id = 16'hA5A5;
+      send(0, desc);
+      desc = make_desc(group_excluded);
+      desc.excl_valid = 1'b1;
+      desc.excl_id = 16'h5A5A;
+      desc.in_port = 5'd2;
+      send(1, desc);
+      desc = make_desc(group_excluded);
+      desc.excl_valid = 1'b1;
+      desc.excl_id = 16'h0000;
+      send(0, desc);
+
+      // prune-off keeps the copy to the ingress port
+      desc = make_desc(group_kept);
+      desc.in_port = 5'd14;
+      send(1, desc);
+      wait_sent(1000);
+      wait_cycles(50);
+    end
+
+    wait_done(loop_handle, 20000);
+    if (sb.by_handle[loop_handle].copies != 65505)
+      fail($sformatf("hop-limit packet counted %0d copies", sb.by_handle[loop_handle].copies));
+    quiesce(2000);
+    expect_counters("errors");
+
+    // counters are read only
+    reg_write(NODE_ERRORS, 32'hFFFF_FFFF);
+    reg_write(HOP_LIMITS, 32'h0);
+    expect_counters("errors, after writes");
+    finish_test();
+  endtask
+
+  // slot credit and the count ports
+  task automatic test_flow();
+    bit [11:0] one_node[4][4];
+    bit [11:0] group;
+    longint window_start;
+    longint accepted_start;
+    longint counts_start;
+    real descriptor_rate;
+    real count_rate;
+    max_cycles = 12000;
+    start_clean();
+    build_traffic_tables(6, 4, 'h41);
+
+    // one-node lists in banks 4w to 4w+3 for walker w, so walkers never meet in a bank
+    for (int walker = 0; walker < 4; walker++) begin
+      for (int k = 0; k < 4; k++) begin
+        one_node[walker][k] = {8'h70, 4'(4 * walker + k)};
+        set_node(one_node[walker][k], make_node(12'h0, 1'b1, 16'($urandom), 32'h1 << $urandom_range(31), 1'b0));
+        stage_group(group_at(walker, 'h71, k), make_group_entry(one_node[walker][k], 1'b1, 1'b0));
+      end
+    end
+    flush_groups();
+    enable_traffic();
+
+    // credit dropped in mid-burst, descriptors withdrawn and gaps
+    mirror_percent = 10;
+    excl_percent = 10;
+    withdraw_percent = 5;
+    gap_percent[0] = 10;
+    gap_percent[1] = 10;
+    credit_low_max = 12;
+    credit_high_max = 20;
+    set_credits(CREDIT_RANDOM);
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(600);
+    credit_mode[2] = CREDIT_LOW;
+    wait_cycles(150);
+    credit_mode[2] = CREDIT_RANDOM;
+    wait_cycles(600);
+    stop_traffic();
+    set_credits(CREDIT_HIGH);
+    quiesce(4000);
+
+    // two descriptors and two counts per cycle
+    withdraw_percent = 0;
+    gap_percent[0] = 0;
+    gap_percent[1] = 0;
+    mirror_percent = 0;
+    excl_percent = 0;
+    port_groups[0].delete();
+    port_groups[1].delete();
+    for (int walker = 0; walker < 4; walker++)
+      for (int k = 0; k < 4; k++) port_groups[walker / 2].push_back(group_at(walker, 'h71, k));
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(100);
+    window_start = cycle;
+    accepted_start = accepted_total;
+    counts_start = counts_total;
+    wait_cycles(1000);
+    descriptor_rate = real'(accepted_total - accepted_start) / real'(cycle - window_start);
+    count_rate = real'(counts_total - counts_start) / real'(cycle - window_start);
+    stop_traffic();
+    quiesce(2000);
+    $display("FIGURE descriptors_per_cycle %0.3f", descriptor_rate);
+    $display("FIGURE counts_per_cycle %0.3f", count_rate);
+    $display("FIGURE max_overrun_replicas %0d", max_overrun);
+    if (descriptor_rate < 1.95) fail($sformatf("%0.3f descriptors accepted per cycle, expected 2", descriptor_rate));
+    if (count_rate < 1.95) fail($sformatf("%0.3f counts per cycle, expected 2", count_rate));
+    if (max_overrun < 1) fail("case not reached: no replica arrived after a credit fell");
+    finish_test();
+  endtask
+
+  // the register port under traffic, and the drain procedure
+  task automatic test_regport();
+    bit [11:0] spare_nodes[6];
+    bit [11:0] list_long[12];
+    bit [11:0] node_x;
+    bit [11:0] node_b;
+    bit [11:0] group_long;
+    bit [11:0] group_g;
+    bit [11:0] group_h;
+    bit [11:0] used[$];
+    bit [15:0] unused[$];
+    bit [31:0] data;
+    bit [63:0] word;
+    bit [31:0] marked[$];
+    desc_t desc;
+    int index;
+    int polls;
+    max_cycles = 16000;
+    start_clean();
+    build_traffic_tables(6, 3, 'h42);
+
+    // walker 3 holds the drain case
+    group_long = group_at(3, 'h43, 0);
+    group_g = group_at(3, 'h43, 1);
+    group_h = group_at(3, 'h43, 2);
+    foreach (list_long[i]) list_long[i] = new_node_pointer();
+    foreach (list_long[i]) set_node(list_long[i], make_node(i < 11 ? list_long[i + 1] : 12'h0, i == 11, 16'h2000 + 16'(i), 32'h1111_1111, 1'b0));
+    node_x = new_node_pointer();
+    node_b = new_node_pointer();
+    set_node(node_x, make_node(node_b, 1'b0, 16'h3001, (32'h1 << 4) | (32'h1 << 8), 1'b0));
+    set_node(node_b, make_node(12'h0, 1'b1, 16'h3002, (32'h1 << 5) | (32'h1 << 12), 1'b0));
+    stage_group(group_long, make_group_entry(list_long[0], 1'b1, 1'b0));
+    stage_group(group_g, make_group_entry(node_x, 1'b1, 1'b0));
+    stage_group(group_h, make_group_entry(node_x, 1'b0, 1'b0));
+    flush_groups();
+
+    // registers with no traffic
+    expect_read(STATUS, 32'h1);
+    reg_write(STATUS, 32'h1);
+    expect_read(STATUS, 32'h0);
+    expect_read(CONTROL, 32'h0);
+    reg_write(CONTROL, 32'hFFFF_FFFF);
+    expect_read(CONTROL, 32'h1);
+    expect_read(DRAIN, 32'h0);
+    reg_write(STATUS, 32'hFFFF_FFFE);
+    expect_read(STATUS, 32'h0);
+    unused.push_back(16'h3007);
+    unused.push_back(16'h2840);
+    unused.push_back(16'h2FFF);
+    unused.push_back(16'h4000);
+    unused.push_back(16'hFFFF);
+    foreach (unused[i]) begin
+      reg_write(unused[i], $urandom);
+      expect_read(unused[i], 32'h0);
+    end
+
+    // traffic on walkers 0 to 2
+    mirror_percent = 10;
+    excl_percent = 5;
+    credit_low_max = 4;
+    credit_high_max = 24;
+    set_credits(CREDIT_RANDOM);
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(100);
+    expect_read(STATUS, 32'h0);
+
+    // write and read back every table
+    foreach (spare_nodes[i]) begin
+      spare_nodes[i] = {8'hE0, 4'(3 * i)};
+      write_entry(node_address(spare_nodes[i]), {$urandom, $urandom});
+    end
+    for (int t = 0; t < 4; t++) begin
+      row_image[t]['hF0 + t] = {$urandom, $urandom};
+      write_entry(group_address(t, 'hF0 + t), row_image[t]['hF0 + t]);
+    end
+    for (int s = 8; s < 11; s++) begin
+      write_entry(session_address(s), {$urandom, $urandom});
+    end
+    foreach (spare_nodes[i]) check_entry(node_address(spare_nodes[i]));
+    for (int t = 0; t < 4; t++) check_entry(group_address(t, 'hF0 + t));
+    for (int s = 8; s < 11; s++) check_entry(session_address(s));
+
+    // stolen bank and table cycles on entries in use
+    for (int i = 0; i < node_slots; i++) used.push_back({8'(8'h20 + i / 16), 4'(i % 16)});
+    for (int i = 0; i < 24; i++) begin
+      index = $urandom_range(used.size() - 1);
+      check_entry(node_address(used[index]));
+      void'(sb.model.entry_at(node_address(used[index]), word));
+      write_entry(node_address(used[index]), word);
+      if (i % 4 == 0) begin
+        void'(sb.model.entry_at(group_address(i % 3, 'h42), word));
+        write_entry(group_address(i % 3, 'h42), word);
+        check_entry(group_address(i % 3, 'h42));
+      end
+    end
+    expect_read(CONTROL, 32'h1);
+    stop_traffic();
+    set_credits(CREDIT_HIGH);
+    quiesce(4000);
+    expect_counters("regport");
+
+    // a marker with nothing in flight clears at once
+    reg_write(DRAIN, $urandom);
+    expect_read(STATUS, 32'h0);
+
+    // Packets of group G wait behind paused walks with the old head X. The twelve-node lists are
+    // longer than a node queue and a lane queue hold, so their walks pause while lane 0 is held.
+    credit_mode[0] = CREDIT_LOW;
+    for (int i = 0; i < 10; i++) send(0, make_desc(group_long));
+    wait_cycles(60);
+    for (int i = 0; i < 3; i++) begin
+      desc = make_desc(group_g);
+      marked.push_back(desc.handle);
+      send(1, desc);
+    end
+    wait_cycles(60);
+    foreach (marked[i])
+      if (!sb.by_handle.exists(marked[i])) fail("case not reached: a descriptor of group G was not accepted before the marker");
+
+    // unlink X, mark, and poll
+    stage_group(group_g, make_group_entry(node_b, 1'b1, 1'b0));
+    flush_groups();
+    reg_write(DRAIN, 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      expect_read(STATUS, 32'h2, 32'h2);
+      wait_cycles(30);
+    end
+    credit_mode[0] = CREDIT_HIGH;
+    polls = 0;
+    do begin
+      reg_read(STATUS, data);
+      polls++;
+      if (polls > 200) begin
+        fail("drain busy never cleared");
+        break;
+      end
+    end while (data[1]);
+
+    // reuse X at once, so a marked walk that still read it would send its new ports
+    set_node(node_x, make_node(node_b, 1'b0, 16'h3003, (32'h1 << 18) | (32'h1 << 27), 1'b0));
+    stage_group(group_h, make_group_entry(node_x, 1'b1, 1'b0));
+    flush_groups();
+    for (int i = 0; i < 4; i++) begin
+      send(0, make_desc(group_h));
+      send(1, make_desc(group_g));
+    end
+    wait_sent(2000);
+    quiesce(4000);
+    expect_read(STATUS, 32'h0);
+    expect_counters("regport, end");
+    finish_test();
+  endtask
+
+  // every head in bank 0, where the rotating priority bounds each count
+  task automatic test_arbitration();
+    bit [11:0] heads[4];
+    bit [11:0] groups[8];
+    desc_t desc;
+    longint single;
+    max_cycles = 8000;
+    start_clean();
+    foreach (heads[i]) begin
+      heads[i] = {8'(8'h70 + i), 4'h0};
+      set_node(heads[i], make_node(12'h0, 1'b1, 16'h7000 + 16'(i), 32'h1 << (5 * i + 3), 1'b0));
+    end
+    for (int walker = 0; walker < 4; walker++) begin
+      for (int k = 0; k < 2; k++) begin
+        groups[2 * walker + k] = group_at(walker, 'h72, k);
+        stage_group(groups[2 * walker + k], make_group_entry(heads[(walker + k) % 4], 1'b1, 1'b0));
+      end
+    end
+    flush_groups();
+    enable_traffic();
+
+    // latency without contention
+    single = 0;
+    for (int walker = 0; walker < 4; walker++) begin
+      desc = make_desc(groups[2 * walker]);
+      send(0, desc);
+      wait_done(desc.handle, 500);
+      if (sb.by_handle[desc.handle].count_cycle - sb.by_handle[desc.handle].accepted > single)
+        single = sb.by_handle[desc.handle].count_cycle - sb.by_handle[desc.handle].accepted;
+    end
+
+    // With eight packets in flight per walker, a read is granted within four tries (24 cycles of
+    // refusals), a context waits at most 8 cycles for an issue slot, and two walkers share a count port.
+    latency_bound = single + 24 + 8 + 8;
+    latency_max = 0;
+    walker_limit = 8;
+    foreach (groups[i]) begin
+      port_groups[0].push_back(groups[i]);
+      port_groups[1].push_back(groups[i]);
+    end
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(2500);
+    stop_traffic();
+    quiesce(2000);
+    $display("uncontended count latency %0d cycles, bound %0d", single, latency_bound);
+    $display("FIGURE arbitration_max_count_cycles %0d", latency_max);
+    finish_test();
+  endtask
+
+  // resets alone and together, from a random state, in mid-traffic
+  task automatic test_resets();
+    bit [31:0] data;
+    bit [11:0] probe;
+    bit [11:0] group_bad;
+    bit [15:0] entry;
+    bit [31:0] last_handle;
+    desc_t desc;
+    bit ok;
+    max_cycles = 16000;
+
+    // random state first, then both resets at their minimum length
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    wait_cycles(12);
+    #(0.5 * period_ns);
+    fork
+      core_reset(32);
+      cfg_reset(4);
+    join_none
+    @(posedge cfg_rst_n);
+    // a request in the first configuration cycle after the reset waits for the core
+    expect_read(STATUS, 32'h1);
+    expect_read(CONTROL, 32'h0);
+    wait(rst_n);
+    expect_counters("after the first reset");
+    build_traffic_tables(6, 4, 'h44);
+    group_bad = group_at(1, 'h45, 3);
+    entry = make_group_entry(12'h0, 1'b1, 1'b0);
+    entry[15] = !entry[15];
+    stage_group(group_bad, entry);
+    flush_groups();
+    set_session(5, make_session(1'b0, 5'd1, 14'd64, 16'h0, 9'h0));
+    probe = new_node_pointer();
+    set_node(probe, make_node(12'h0, 1'b1, 16'h4444, 32'h1, 1'b0));
+    reg_write(STATUS, 32'h1);
+
+    // traffic waits at the port until it is enabled
+    mirror_percent = 10;
+    excl_percent = 10;
+    credit_low_max = 6;
+    credit_high_max = 20;
+    set_credits(CREDIT_RANDOM);
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(20);
+    if (accepted_total != 0) fail("descriptor accepted before traffic was enabled");
+    enable_traffic();
+    wait_cycles(300);
+
+    // errors counted before the reset, to see the counters clear
+    for (int i = 0; i < 3; i++) begin
+      desc = make_desc(group_bad);
+      if (i < 2) begin
+        desc.mirror = 1'b1;
+        desc.session = 5'd5;
+      end
+      send(i % 2, desc);
+      last_handle = desc.handle;
+    end
+    wait_done(last_handle, 500);
+    wait_cycles(20);
+    expect_counters("before a core reset");
+    if (sb.group_errors != 3 || sb.session_misses != 2) fail("bench: error descriptors not counted");
+
+    // core reset alone in mid-traffic, enable in the first cycle after it
+    @(posedge clk);
+    #(0.6 * period_ns);
+    core_reset(32);
+    enable_traffic();
+    expect_read(STATUS, 32'h1, 32'h1);
+    reg_write(STATUS, 32'h1);
+    expect_read(STATUS, 32'h0, 32'h1);
+    expect_counters("after a core reset");
+    wait_cycles(300);
+
+    // configuration reset alone in mid-traffic, cutting a read and then a write
+    fork
+      begin
+        reg_read(node_address(probe), data);
+        if (data != table_word(node_address(probe))) fail($sformatf("read after a configuration reset gave %h", data));
+      end
+      begin
+        @(req_raised);
+        wait_cfg_cycles(2);
+        #(0.3);
+        cfg_reset(4);
+      end
+    join
+    expect_read(STATUS, 32'h1, 32'h1);
+    expect_read(CONTROL, 32'h1);
+    reg_write(STATUS, 32'h1);
+    fork
+      write_entry(node_address(probe), make_node(12'h0, 1'b1, 16'h4445, 32'h2, 1'b0));
+      begin
+        @(req_raised);
+        @(req_raised);
+        wait_cfg_cycles(5);
+        #(0.3);
+        cfg_reset(4);
+      end
+    join
+    check_entry(node_address(probe));
+    wait_cycles(200);
+
+    // both resets together at minimum length, core first and then configuration first
+    @(posedge clk);
+    #(0.3 * period_ns);
+    fork
+      core_reset(32);
+      begin
+        #(3.0);
+        cfg_reset(4);
+      end
+    join
+    // a transfer in the first configuration cycle after the reset
+    reg_transfer(1'b1, CONTROL, 32'h1, data, ok);
+    if (!ok) fail("transfer after the resets abandoned");
+    wait_cycles(300);
+    @(posedge cfg_clk);
+    #(0.7);
+    fork
+      cfg_reset(4);
+      begin
+        #(4.1);
+        core_reset(32);
+      end
+    join
+    enable_traffic();
+    expect_counters("after both resets");
+    wait_cycles(300);
+
+    // a core reset during a configuration reset
+    fork
+      cfg_reset(8);
+      begin
+        #(6.3);
+        core_reset(33);
+      end
+    join
+    enable_traffic();
+    wait_cycles(300);
+    finish_test();
+  endtask
+
+  // a core reset in every cycle of a register transfer
+  task automatic cut_transfer(int offset, bit we, bit [15:0] address, bit [31:0] data, output bit [31:0] rdata);
+    bit ok;
+    fork
+      begin
+        reg_transfer(we, address, data, rdata, ok);
+        if (!ok) fail("transfer abandoned");
+      end
+      begin
+        @(req_raised);
+        repeat (offset) @(posedge clk);
+        #(0.5 * period_ns);
+        core_reset(32);
+      end
+    join
+  endtask
+
+  task automatic test_reset_transfer();
+    bit [31:0] data;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [15:0] address;
+    bit [63:0] value;
+    longint start;
+    int length;
+    max_cycles = 40000;
+    start_clean();
+
+    // length of one transfer in core cycles
+    set_node(12'h800, make_node(12'h0, 1'b1, 16'h0, 32'h0, 1'b0));
+    start = cycle;
+    reg_write(node_address(12'h800) | 16'h1, 32'h1234_5678);
+    length = int'(cycle - start) + 2;
+    $display("FIGURE transfer_cycles %0d", length);
+
+    for (int offset = 0; offset <= length; offset++) begin
+      case (offset % 3)
+        0: address = node_address({8'(8'h80 + offset / 16), 4'(offset % 16)});
+        1: address = group_address(offset % 4, 'h90 + offset);
+        default: address = session_address(offset % 32);
+      endcase
+
+      // commit cut by the reset
+      low = $urandom;
+      high = $urandom;
+      reg_write(address, low);
+      cut_transfer(offset, 1'b1, address | 16'h1, high, data);
+      if (!sb.model.entry_at(address, value)) fail("bench: entry not committed");
+      check_entry(address);
+
+      // read cut by the reset
+      cut_transfer(offset, 1'b0, address | 16'h1, 32'h0, data);
+      if (data != table_word(address | 16'h1)) fail($sformatf("read of %h cut at cycle %0d gave %h, expected %h",
+                                                             address | 16'h1, offset, data, table_word(address | 16'h1)));
+
+      // staging write cut by the reset
+      low = $urandom;
+      high = $urandom;
+      cut_transfer(offset, 1'b1, address, low, data);
+      reg_write(address | 16'h1, high);
+      check_entry(address);
+    end
+
+    // low word, a whole core reset, then the high word
+    low = $urandom;
+    high = $urandom;
+    reg_write(node_address(12'h801), low);
+    @(posedge clk);
+    #(0.5 * period_ns);
+    core_reset(32);
+    reg_write(node_address(12'h801) | 16'h1, high);
+    expect_read(node_address(12'h801), low);
+    expect_read(node_address(12'h801) | 16'h1, high);
+    expect_read(STATUS, 32'h1, 32'h1);
+    finish_test();
+  endtask
+
+endmodule
