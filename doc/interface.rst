@@ -41,7 +41,8 @@ port                     dir   width  clock   meaning
 ======================== ===== ====== ======= ==========================================
 
 Every input and output is sampled or launched at the rising edge of its clock.
-``valid`` outputs are 0 while their domain is in reset.
+``valid`` outputs and ``reg_ack`` are 0 from the fourth rising edge of their
+clock after their reset is asserted until it is released.
 
 Descriptor ports
 ================
@@ -56,16 +57,18 @@ traffic-enable bit again.
 
 Two descriptors accepted at the same edge are ordered port 0 first. Their
 arrival order defines the order of copies of one group to one egress port.
+``ing0_ready`` and ``ing1_ready`` are always equal, because both ports feed
+one arrival-order queue. A descriptor with ``group_valid`` clear belongs to
+the walker that its ``group`` field gives.
 
 Slot lanes
 ==========
 
 A replica is transferred at each rising edge at which ``slotN_valid`` is 1.
-There is no ready signal. The receiver holds ``slotN_credit`` at 1 while it
-can take replicas. If ``slotN_credit`` is 0 at rising edge ``k``, replicas
-may still be transferred at edges ``k`` and ``k+1``, and none is transferred
-at edge ``k+2`` or later until ``slotN_credit`` has been 1 at a rising edge.
-The receiver must therefore lower the credit while it still has room for two
+There is no ready signal. A replica is transferred at edge ``m`` only if
+``slotN_credit`` was 1 at edge ``m-2``. So after the credit is 0 at rising
+edge ``k``, replicas may still be transferred at edges ``k`` and ``k+1``, and
+the receiver must lower the credit while it still has room for two
 replicas. Lane N carries exactly the
 copies whose egress port ``p`` has ``p mod 4 = N``.
 
@@ -76,7 +79,8 @@ A count is transferred at each rising edge at which ``cntN_valid`` is 1.
 There is no back pressure. Each accepted descriptor gives exactly one count,
 on ``cnt0`` if its group's walker is 0 or 1 and on ``cnt1`` otherwise.
 ``cntN_copies`` equals the number of replicas that the block sends for that
-packet. A count can be transferred before the packet's last replicas.
+packet. A count can be transferred before the packet's last replicas. The
+counts of one walker leave in arrival order.
 
 Register port
 =============
@@ -95,8 +99,11 @@ A transfer is a four-phase handshake on ``cfg_clk``:
    sees ``reg_ack`` low.
 
 ``reg_rdata`` is 0 while ``reg_ack`` is 0, and 0 during the acknowledge of
-a write. The block acknowledges only when both its clock domains are out of
-reset, and it takes no transfer while either domain is in reset.
+a write. The block takes no transfer while either domain is in reset. A
+transfer that the core completed just before ``rst_n`` fell can still be
+acknowledged during the core reset, within three ``cfg_clk`` cycles of the
+fall, because the acknowledge crosses a synchronizer. Every other transfer is
+acknowledged only when both domains are out of reset.
 
 Register map
 ------------
@@ -121,7 +128,9 @@ address         register                   access meaning
 =============== ========================== ====== =================================================
 
 The four counters are 16 bits wide, stop at 0xFFFF, and are cleared by a
-core reset. Unused bits read 0 and ignore writes. Other addresses are
+core reset. GROUP_ERRORS counts only lookups of descriptors with
+``group_valid`` set. A walk whose node 2,047 has ``last`` set ends normally
+and is not counted in HOP_LIMITS. Unused bits read 0 and ignore writes. Other addresses are
 acknowledged, ignore writes and read 0.
 
 Table entries
@@ -147,20 +156,32 @@ drain-busy bit is described under table updates below.
 Where requests meet
 ===================
 
-==================================================== ============================================================
-case                                                 outcome
-==================================================== ============================================================
-register write and a walker read, one bank, one cycle the register access is performed; the walker's read is refused and retried, and sees the new node
-two or more walkers, one bank, one cycle              the walker with priority wins (specification, arbitration); the others retry 8 cycles later
-two descriptors of one walker, one cycle              both are accepted; port 0's is older, and lookup takes them one after the other
-two mirrored descriptors, one cycle                   both are accepted; the session table is read for one after the other
-register access to a table and a lookup, one cycle    the register access is performed first; the lookup reads the table in a later cycle
-group entry rewritten under traffic                   a descriptor accepted after the write's acknowledge uses the new entry; one accepted before uses the old or the new entry
-node rewritten under traffic                          a walk reads each node when it reaches it, as one whole entry, old or new
-low word written, then a high word of another table   the staging register is shared, so the commit uses the last low word written
-core reset during a transfer                          the transfer is completed after the core reset, with the same result as without the reset
-configuration reset during a transfer                 the transfer is abandoned and may or may not have taken effect; the host repeats it
-==================================================== ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - Register write and a walker read, one bank, one cycle
+     - The register access is performed. The walker's read is refused and retried, and sees the new node.
+   * - Two or more walkers, one bank, one cycle
+     - The walker with priority wins (specification, arbitration). The others retry 8 cycles later.
+   * - Two descriptors of one walker, one cycle
+     - Both are accepted. Port 0's is older, and lookup takes them one after the other.
+   * - Two mirrored descriptors, one cycle
+     - Both are accepted. The session table is read for one after the other.
+   * - Register access to a table and a lookup, one cycle
+     - The register access is performed first. The lookup reads the table in a later cycle.
+   * - Group entry rewritten under traffic
+     - A descriptor accepted after the write's acknowledge uses the new entry. One accepted before uses the old or the new entry.
+   * - Node rewritten under traffic
+     - A walk reads each node when it reaches it, as one whole entry, old or new.
+   * - Low word written, then a high word of another table
+     - The staging register is shared, so the commit uses the last low word written.
+   * - Core reset during a transfer
+     - The transfer is completed after the core reset, with the same result as without the reset.
+   * - Configuration reset during a transfer
+     - The transfer is abandoned and may or may not have taken effect. The host repeats it.
 
 Table updates under traffic
 ---------------------------
@@ -185,7 +206,7 @@ Resets
 =============================== =============================================================
 event                           effect
 =============================== =============================================================
-``rst_n`` low (core reset)      ``ingN_ready`` falls at once; every packet without a count is lost with its remaining replicas; counts already sent stand; the traffic-enable bit and the status counters clear; tables keep their contents; a register transfer in progress waits and completes after the reset
+``rst_n`` low (core reset)      ``ingN_ready`` falls at once; every packet without a count is lost, and so is every replica not yet sent; counts already sent stand; the traffic-enable bit and the status counters clear; tables keep their contents; a register transfer in progress waits and completes after the reset
 ``cfg_rst_n`` low               ``reg_ack`` falls; a transfer in progress is abandoned; traffic continues
 minimum length                  ``rst_n`` low for 32 ``clk`` cycles; ``cfg_rst_n`` low for 4 ``cfg_clk`` cycles; both clocks running
 after a core reset              the host sets traffic enable before descriptors are accepted

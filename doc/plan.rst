@@ -192,6 +192,11 @@ lists of one to three nodes whose ports are spread over the four lanes. These
 cases run slower:
 
 * All copies on one lane: one replica per cycle.
+* Lists longer than ``NODE_DEPTH`` nodes pause at the head of the expander
+  for a read loop every ``NODE_DEPTH`` nodes.
+* A single group of one-node lists is read at ``min(CONTEXTS/8, 1)`` node
+  per cycle by its one walker, and expanded at up to one copy per lane a
+  cycle.
 * A single group, or a single packet, with a long list: one node per 8 cycles,
   so at most ``copies per node / 8`` replicas per cycle for that walker.
 * Two mirrored descriptors in one cycle: one is delayed a cycle, since the
@@ -232,8 +237,9 @@ The walk pipeline
 
 A node read takes exactly 7 cycles from the walker's request register (E0) to
 its node register (E7), for every bank, and a refused read comes back at the
-same time as a refusal. The walker uses the eighth cycle to check parity and
-form the next request, so one context issues once every 8 cycles.
+same time as a refusal. Parity, the hop limit and the returning context are
+decoded on the way into E7, so the eighth cycle only forms the next request.
+One context therefore issues once every 8 cycles.
 
 ===== ================================================ =========================
 edge  register                                         place
@@ -251,7 +257,12 @@ E7    walker node register                             walker
 Bank ``b`` is in quadrant ``b[3:2]``: 0 north-west, 1 north-east, 2
 south-west, 3 south-east. Returns cannot be stalled, so each return is
 written to its expander's node queue in the cycle after E7, and a walker
-issues a read only when that queue has an entry free for it.
+issues a read only when that queue has an entry free for it. Each context has
+a node queue of ``NODE_DEPTH`` = 4 entries, so a list of up to four nodes is
+read without a pause while its packet waits for expansion. With two entries
+the mixed workload of the bench ran at 3.62 replicas per cycle, because a
+three-node list at the head of the expander paused its walk for a full read
+loop.
 
 Arbitration
 -----------
@@ -268,7 +279,9 @@ unless the register port takes the same bank in that cycle.
 Walk contexts
 -------------
 
-Each walker has ``CONTEXTS`` contexts (planned 8, range 6 to 12). A context
+Each walker has ``CONTEXTS`` contexts (range 6 to 12). The block uses 8. At
+6 contexts the trial synthesis is smaller, but the bench's sustained workload
+gave 3.995 replicas per cycle, below the required four. A context
 holds one packet's walk: the current pointer, the hop count and the packet's
 drain epoch. A context is freed in the cycle its walk ends, and may take the
 next packet of the walker's queue in that cycle. Any ready context may take a
@@ -284,7 +297,11 @@ arrival order. For the packet at its head it first makes the mirror copy, then
 expands each queued node of the packet's context, and finishes when it reaches
 the entry that ends the walk. In one cycle it can place one copy in each of
 the four lane queues, taking for each lane the lowest remaining port of that
-lane. The count is queued when the end-of-walk entry has been expanded.
+lane. A node's copies are all placed before the next node starts, so a lane
+queue that stays full holds back the next node on every lane, and the other
+lanes keep only what their own queues hold. Each lane queue holds 2 replicas
+and the count queue 2 counts. The count is queued when the end-of-walk entry
+has been expanded, so one walker's counts leave in arrival order.
 
 Table updates under traffic
 ===========================
@@ -306,12 +323,12 @@ every descriptor accepted up to that write.
 Clocks and resets
 =================
 
-============ ========== ==================== ====================
-clock        port       func                 shift
-============ ========== ==================== ====================
-core         ``clk``    943 ps               10 ns
-configuration ``cfg_clk`` 5.0 ns, asynchronous 10 ns
-============ ========== ==================== ====================
+============= =========== ===================== ======
+clock         port        func                  shift
+============= =========== ===================== ======
+core          ``clk``     943 ps                10 ns
+configuration ``cfg_clk`` 5.0 ns, asynchronous  10 ns
+============= =========== ===================== ======
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode.
 
@@ -333,7 +350,9 @@ A core reset
 through the synchronizer's first asynchronous clear, without waiting for a
 clock edge. They stay low until the host sets the traffic-enable bit again.
 A core reset alone loses every packet that has not yet received its count,
-along with its remaining replicas, and the registered slot credits. The
+every replica not yet sent, including those of packets whose count has left,
+and the registered slot credits. Valid outputs are 0 from the fourth rising
+edge of ``clk`` after ``rst_n`` falls. The
 tables keep their contents. The buffer manager must treat every handle that
 has no count at a core reset as lost. A register-port transfer that the core
 reset cuts is completed after the reset with the same result, and the sticky
@@ -372,20 +391,32 @@ Microarchitecture
 Units
 -----
 
-================================ ===========================================================
-instance                         function
-================================ ===========================================================
-``u_ingress``                    skid buffers, arrival-order queue, group and session lookup, walker queues
-``g_walker[w].u_walker``         walk contexts, issue, node register E7
-``u_hub``                        E1 request stations and E6 return stations
-``g_quad[q].u_quad``             E2 request stations and E5 return stations of quadrant ``q``
-``g_bank[b].u_bank``             arbitration, SRAM (E3), bank output register E4
-``g_expander[w].u_expander``     packet order queue, node queues, pruning, lane queues, count queue
-``u_slots``                      lane scheduler, replica parity, slot and count ports
-``u_reg_cfg``                    register port on ``cfg_clk``
-``u_reg_core``                   register port on ``clk``: table accesses, status, drain epochs
-``u_core_reset``, ``u_cfg_reset`` reset synchronizers
-================================ ===========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - function
+   * - ``u_ingress``
+     - skid buffers, arrival-order queue, group and session lookup, walker queues
+   * - ``g_walker[w].u_walker``
+     - walk contexts, issue, node register E7
+   * - ``u_hub``
+     - E1 request stations and E6 return stations
+   * - ``g_quad[q].u_quad``
+     - E2 request stations and E5 return stations of quadrant ``q``
+   * - ``g_bank[b].u_bank``
+     - arbitration, SRAM (E3), bank output register E4
+   * - ``g_expander[w].u_expander``
+     - packet order queue, node queues, pruning, lane queues, count queue
+   * - ``u_slots``
+     - lane scheduler, replica parity, slot and count ports
+   * - ``u_reg_cfg``
+     - register port on ``cfg_clk``
+   * - ``u_reg_core``
+     - register port on ``clk``: table accesses, status, drain epochs
+   * - ``u_core_reset``, ``u_cfg_reset``
+     - reset synchronizers
+
 
 SRAMs are instantiated through ``pre_sram_256x64`` and ``pre_sram_32x46``,
 clock gates through ``pre_clock_gate``, and bit synchronizers through
@@ -416,26 +447,61 @@ bit, the session error bit and the drain epoch.
 Unit interfaces
 ---------------
 
-============================ ========================== ==========================================================
-signal                       from, to                   meaning
-============================ ========================== ==========================================================
-``start_valid/ready/packet`` ingress, walker ``w``      next packet of walker ``w``, valid/ready
-``order_valid/packet/ctx``   walker, expander           packet started in context ``ctx``; sent in start order
-``order_room``               expander, walker           the order queue can take one more record
-``e0_valid/bank/row``        walker, hub                node read request, E0
-``e6_valid/data``            hub, walker                node return for that walker, loaded into E7; valid low at the expected time means refused
-``entry_valid/ctx/entry``    walker, expander           node queue write (``node_entry_t``), at most one a cycle
-``node_free[ctx]``           expander, walker           free entries of each node queue, registered
-``lane_valid/replica/pop``   expander, slots            head of each lane queue; pop when granted
-``count_valid/handle/copies/pop`` expander, slots       head of the count queue; pop when sent
-``walk_end/walk_end_epoch``  walker, register core      a walk ended (or a packet had none), with its drain epoch
-``accepted[1:0]``            ingress, register core     descriptors accepted this cycle
-``epoch``                    register core, ingress     drain epoch given to accepted descriptors
-``traffic_enable``           register core, ingress     host's traffic-enable bit
-``bank_req_*``, ``bank_done``, ``bank_rdata`` register core, banks    one register-port node access; ``bank_done`` pulses once, a fixed number of cycles later
-``table_req_*``, ``table_done``, ``table_rdata`` register core, ingress  one register-port table access, likewise
-error event pulses           walker, ingress, register core   counted in the status registers
-============================ ========================== ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``start_valid/ready/packet``
+     - ingress, walker ``w``
+     - next packet of walker ``w``, valid/ready
+   * - ``order_valid/packet/ctx``
+     - walker, expander
+     - packet started in context ``ctx``, sent in start order
+   * - ``order_room``
+     - expander, walker
+     - the order queue can take one more record
+   * - ``e0_valid/bank/row``
+     - walker, hub
+     - node read request, E0
+   * - ``e6_valid/data``
+     - hub, walker
+     - node return for that walker, loaded into E7. Valid low at the expected time means refused
+   * - ``entry_valid/ctx/entry``
+     - walker, expander
+     - node queue write (``node_entry_t``), at most one a cycle
+   * - ``node_free[ctx]``
+     - expander, walker
+     - free entries of each node queue, registered
+   * - ``lane_valid/replica/pop``
+     - expander, slots
+     - head of each lane queue, popped when granted
+   * - ``count_valid/handle/copies/pop``
+     - expander, slots
+     - head of the count queue, popped when sent
+   * - ``walk_end/walk_end_epoch``
+     - walker, register core
+     - a walk ended (or a packet had none), with its drain epoch
+   * - ``accepted[1:0]``
+     - ingress, register core
+     - descriptors accepted this cycle
+   * - ``epoch``
+     - register core, ingress
+     - drain epoch given to accepted descriptors
+   * - ``traffic_enable``
+     - register core, ingress
+     - host's traffic-enable bit
+   * - ``bank_req_*``, ``bank_ret_valid``, ``bank_ret_data``
+     - register core, quadrants
+     - one register-port node access, answered by a pulse 4 cycles later from the quadrant that holds the bank
+   * - ``table_req_*``, ``table_done``, ``table_rdata``
+     - register core, ingress
+     - one register-port table access, answered 3 cycles later
+   * - error event pulses
+     - walker, ingress, register c
+     - ore   counted in the status registers
+
 
 A node queue entry (``node_entry_t``) holds the node's ports, replication ID
 and prune-off bit, and the flags ``has_node``, ``ends_walk``,
