@@ -9,6 +9,7 @@ all: bench
 
 -include flow/flow.mk
 -include protocol/model.mk
+include tests/xcheck/xcheck.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff_bench
@@ -21,3 +22,6 @@ coverage:
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff_full
+
+ci:
+	bash scripts/run_ci.sh
