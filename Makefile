@@ -8,7 +8,7 @@ JOBS ?= 4
 all: bench
 
 -include flow/flow.mk
--include protocol/model.mk
+include protocol/model.mk
 include tests/xcheck/xcheck.mk
 
 bench:

@@ -202,6 +202,8 @@ cases run slower:
 * Two mirrored descriptors in one cycle: one is delayed a cycle, since the
   session table is read once a cycle. Likewise two descriptors of one walker.
 * Register-port accesses take one bank or table cycle each.
+* Walkers 0 and 1 together, and walkers 2 and 3 together, finish at most one
+  packet per cycle, since they share a count port.
 
 Flow control
 ============
@@ -229,8 +231,10 @@ cannot put it out of step.
 Copy counts
 -----------
 
-The count ports have no back pressure. Each port can send one count per
-cycle, which is at least the rate at which its two walkers finish packets.
+The count ports have no back pressure. Each port sends at most one count per
+cycle, for two walkers that can each finish a packet every cycle with one-node
+lists. An expander therefore holds the end of a walk while its count queue is
+full, and that walk's node queue and the walks behind it wait.
 
 The walk pipeline
 =================
@@ -271,10 +275,13 @@ Each bank takes at most one access per cycle. A register-port access always
 wins. Among the walkers, walker ``(c div 8) mod 4`` has top priority, where
 ``c`` counts core cycles from the end of the core reset, and the others follow
 in increasing walker number, modulo 4. A refused context reissues the same
-read in its next issue slot. With at most 8 busy contexts and no paused
-walk, a refused read is reissued exactly 8 cycles later, so it meets each
-walker's priority turn within four tries, and is granted within 32 cycles
-unless the register port takes the same bank in that cycle.
+read in its next issue slot. A refusal writes no entry, so the refused context keeps its reservation and
+its place as the returning context. It is therefore reissued exactly 8
+cycles later, meets each walker's priority turn within four tries, and is
+granted within 32 cycles unless the register port takes the same bank in
+that cycle. The cycle counter wraps at 32, a multiple of the rotation, so the
+turn order holds across the wrap. A read refused by the register port has no
+bound of its own, but the host's transfers are far apart.
 
 Walk contexts
 -------------
@@ -286,8 +293,15 @@ holds one packet's walk: the current pointer, the hop count and the packet's
 drain epoch. A context is freed in the cycle its walk ends, and may take the
 next packet of the walker's queue in that cycle. Any ready context may take a
 free issue slot, and a context whose read has just returned comes first, so
-that busy contexts keep their 8-cycle period. A walk pauses while its node
-queue has no free entry.
+that busy contexts keep their 8-cycle period. Paused contexts follow, oldest
+first, and then a new packet. A context restarted at the end of a walk
+competes as a new packet. A walk pauses while its node queue has no free
+entry. The reservation counts the node queue's free entries as registered,
+less the walker's own write at the same edge, and never a pop at that edge.
+A packet without a walk writes its one entry at start, so it needs a free
+entry then, and a cycle in which no return writes an entry. It counts as
+ended, for the drain, at its start. Starting a packet needs room in the
+expander's order queue, which holds ``CONTEXTS`` + 4 records.
 
 Expansion
 ---------
