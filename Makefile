@@ -10,6 +10,7 @@ all: bench
 -include flow/flow.mk
 include protocol/model.mk
 include tests/xcheck/xcheck.mk
+-include tests/scan/scan.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff_bench

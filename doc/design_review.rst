@@ -96,7 +96,7 @@ run (``test=NAME``) or flow run that covers it.
      - ``ce_in`` and ``we_in`` were not held off in shift, so shifting writes every macro.
      - minor
      - The SRAM wrappers hold both off while ``scan_en`` is high.
-     - scan shift simulation, not yet made
+     - ``make scan-sim`` (scan shift simulation)
    * - M4
      - Exclusion ID 0 pruned replication ID 0 by default.
      - minor
