@@ -23,7 +23,12 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Scan enable is low in functional mode, which keeps the scan multiplexers,
 # the clock gate test enables and the SRAM enable gating out of these paths.
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets FLOW_SCAN_FREE and leaves it free instead, so that the enable
+# net gets its buffer tree and the shift paths their hold repair. A constant
+# pin with no tree passed a transition of 315 ns into the SRAM enable gates.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,0 +1,67 @@
+# Wigton-PRE
+
+Wigton-PRE (`wigton_pre`) is the multicast and mirror replication engine of
+one switch pipe. It takes packet descriptors on two ingress ports, walks each
+packet's replication list in sixteen node banks, and sends one replica per
+copy into four 128-bit recirculation slot lanes, with one copy count per
+packet back to the buffer manager. It is one flat ASAP7 block with 21 SRAM
+macros, clocked at 943 ps at the SS corner. The design is not signed off:
+the flow stops at placement, and the open items are listed below and in
+`signoff/pending`.
+
+![placed layout](runs/placed.png)
+
+The specification is `doc/plan.rst`, the port and register contract
+`doc/interface.rst`, the review table `doc/design_review.rst` and the
+protocol models `doc/models.rst`.
+
+## Targets and results
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| sustained replicas per cycle | at least 4.0 | 4.000 | bench `test=workload` |
+| farthest-bank node read | at most 7 cycles | 7 cycles, every bank | bench `test=latency` |
+| core clock | 943 ps at SS | PLACED_WNS | placement, runs/r3 |
+| farthest-bank return path slack | 0 or more | FAR_SLACK | placement, `scripts/bank_path_timing.tcl` |
+| synthesized cells | at most 100,000 | 96,024 | trial synthesis, runs/r1 |
+| outline | 1:2, long side north-south | 179.28 x 354.24 um die | `flow/config.mk` |
+| starting utilization | 50% | 50.3% at floorplan | floorplan |
+| SLVT share | at most 25% | SLVT_SHARE | `scripts/slvt_share.tcl` |
+| pins | M6 west and east, M5 north and south | as required | `make check-floorplan` |
+| reserved M7 tracks | one in three free | kept by obstructions | `make check-floorplan` |
+| static IR drop | at most 3% per rail | not measured | needs the routed design |
+| setup and hold in func and shift, SS and FF | met | not measured | needs the routed design |
+| mutants | 26 of 30, 14 of 20 in control | MUTANTS | signoff `mutants` |
+| coverage | 90% lines and branches | passed | signoff `coverage` |
+
+The figures come from the commit that carries this README. Timing at
+placement is with ideal clocks and estimated wires, so it is an estimate,
+and the SRAM timing views are typical only.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off, and OpenROAD-flow-scripts with OpenROAD, Yosys (with `read_slang`),
+Verilator, Icarus Verilog and KLayout, with the ASAP7 kit from
+`$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian package
+`rumur`.
+
+## Use
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the landing check: bench, mutants, flow through global placement, early sign-off and the floorplan check |
+| `make bench` | the bench on the RTL through `signoff` |
+| `make synth floorplan place` | the flow, stage by stage, under `build/wigton_pre` |
+| `make check-floorplan` | the floorplan targets on the placed database |
+| `make xcheck` | four-state reset simulation |
+| `make scan-sim` | scan shift simulation through all 16 chains |
+| `make model` | the protocol models (outside CI) |
+| `make signoff` | the full sign-off run |
+
+The test command is `make ci`, which `.ci/run` calls. `build/` is a scratch
+folder and may be a link to a cache.
+
+## Status
+
+OPEN_ITEMS
