@@ -26,3 +26,9 @@ signoff:
 
 ci:
 	bash scripts/run_ci.sh
+
+# layout picture of the placed database, committed under runs/
+PICTURE_DB ?= build/wigton_pre/placed.odb
+picture:
+	IMAGE_DB=$(PICTURE_DB) IMAGE_BOXES=build/picture_boxes.txt openroad -exit -no_init -threads 1 scripts/layout_boxes.tcl
+	IMAGE_BOXES=build/picture_boxes.txt IMAGE_PNG=runs/placed.png klayout -zz -r scripts/layout_picture.py
