@@ -525,3 +525,104 @@ entry with ``has_node`` clear and ``ends_walk`` set. The walker never writes
 to a full node queue: with ``NODE_DEPTH`` entries a queue, it issues a read
 for a context only when that context's queue keeps a free entry for the
 return, counting the entries that it writes in the same cycle.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The trial synthesis at ``CONTEXTS`` = 8 gave 96,024 cells with 14,300 um2 of
+cell area. The swap to scan flip-flops adds about 2,400 um2, and the macros
+take 14,113 um2 (20 x 702.2 um2 and 68.1 um2), so 50% utilization asks for
+about 61,500 um2. The core is 174.96 x 349.92 um (61,222 um2), a 1:2
+rectangle with the long side north-south, in a die of 179.28 x 354.24 um. Both
+core sides are multiples of 2.16 um, the least common multiple of the 0.27 um
+rows and the 0.048 um M4 pitch, so that a macro on that grid has its pins on
+M4 tracks and its edges on rows. Utilization is 50.3% at floorplan.
+
+Macros
+------
+
+Each node bank is a ``fakeram_256x64`` of 16.72 x 42.0 um with all its pins on
+its west edge. A pair is an even bank turned MY and an odd bank at R0, whose
+pin edges face each other across a 10 um channel. The west pairs stand against
+the west core edge and the east pairs against the east core edge. In each
+quadrant the pair of banks ``4Q+0`` and ``4Q+1`` is nearer the band, and the
+pair ``4Q+2`` and ``4Q+3`` is stacked outside it at a pitch of 43.2 um. The
+four group tables form two more facing pairs at the west end of the central
+band, in line with the west bank channels, and the session table stands east
+of them with its pins facing the ingress logic. The central band runs from
+y = 87.36 um to y = 265.68 um. Rows stop 0.54 um beside a macro and 1.08 um
+above and below it, so the halos stay well under 5 um.
+
+Pins and layers
+---------------
+
+Pins are on M6 on the west and east edges, across the band, and on M5 on the
+north and south edges, across the stems between the pairs. Their order is in
+``flow/pin_order.txt``. Signals use M1 to M7. One M7 track in three is
+blocked over the whole die for the top level's routes, supply metal and vias
+included. M8 and M9 carry the supply mesh, and the block's supply pins are on
+M9.
+
+Budgets
+=======
+
+Timing
+------
+
+The core period is 943 ps. Less the 30 ps setup uncertainty, a register path
+has 913 ps, and with the 5% late derate on cells and wires about 870 ps of
+nominal delay. The SRAM views are typical only and carry a 10% derate.
+
+============== ============================================================================
+stage          budget
+============== ============================================================================
+E2 to E3       913 ps less the SRAM's 55 ps setup and the clock tap's advance: quadrant
+               station to the bank pins, one cycle of arbitration and the address mux
+E3 to E4       the SRAM's clock-to-output of 240 ps (218 ps derated), then the channel wire
+E4 to E5       a far bank to the band: up to 130 um of wire and a 4:1 OR per walker
+E5 to E6       the band's width to the hub and a 4:1 OR per walker
+E6 to E7       the hub to the walker, with node parity and the hop limit
+============== ============================================================================
+
+At placement the farthest bank's return path (bank 10) had +603 ps on E4 to
+E5, +575 ps on E5 to E6 and +530 ps on E6 to E7 (run r3).
+
+Ports
+-----
+
+Port delays count from the mean clock arrival at the registers.
+
+============ ============ ==================================================
+ports        budget       what is left inside the block
+============ ============ ==================================================
+``ing*``     420 ps       493 ps less derate for the input logic to the skid and arrival registers
+``slot*``    470 ps       443 ps for the output register's clock-to-output and the wire to the east edge
+``cnt*``     380 ps       533 ps from the count registers at the north edge
+``reg*``     2.0 ns       3.0 ns of the 5.0 ns configuration period
+``scan*``    50% in func  half the period; 30% in shift
+============ ============ ==================================================
+
+Clock tap of the SRAMs
+----------------------
+
+The SRAMs need 50 ps of hold at every input, and their clock pins are tapped
+ahead of the register tree by an advance ``T``. At the fast corner, data from
+the E2 stations reaches the SRAM pins about 40 ps after the register clock,
+so ``T`` of at least about 30 ps meets the SRAM hold without delay chains. The
+SRAM output is launched ``T`` early into E4, and its 218 ps clock-to-output,
+196 ps with the early derate, must stay above the E4 hold time and the 8 ps
+hold uncertainty, which bounds ``T`` at about 150 ps with margin. At the slow
+corner ``T`` comes off the E2 to E3 budget above. The tree is built for 30 to
+150 ps at the fast corner, and both checks are read on the routed design.
+
+Power and IR drop
+-----------------
+
+At full load the macros take 71 mW (3.5 mW each for the twenty
+``fakeram_256x64`` and 1 mW for the session table), and the logic about
+35 mW, so about 150 mA at 0.7 V. The specification's 3% of the supply allows
+21 mV per rail at the typical corner. The block's share in the chip is its
+own drop from its M9 pins, since the top level's drop adds to it.

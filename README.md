@@ -21,17 +21,17 @@ protocol models `doc/models.rst`.
 | --- | --- | --- | --- |
 | sustained replicas per cycle | at least 4.0 | 4.000 | bench `test=workload` |
 | farthest-bank node read | at most 7 cycles | 7 cycles, every bank | bench `test=latency` |
-| core clock | 943 ps at SS | PLACED_WNS | placement, runs/r3 |
-| farthest-bank return path slack | 0 or more | FAR_SLACK | placement, `scripts/bank_path_timing.tcl` |
-| synthesized cells | at most 100,000 | 96,024 | trial synthesis, runs/r1 |
+| core clock, worst setup slack | 0 or more at 943 ps, SS | -22.2 ps (register paths +6.9 ps) | placement estimate, runs/r3 |
+| farthest-bank return path slack | 0 or more | +530.4 ps (bank 10) | placement estimate, `scripts/bank_path_timing.tcl` |
+| synthesized cells | about 50,000 planned, at most 100,000 | 96,024 | trial synthesis, runs/r1 |
 | outline | 1:2, long side north-south | 179.28 x 354.24 um die | `flow/config.mk` |
-| starting utilization | 50% | 50.3% at floorplan | floorplan |
-| SLVT share | at most 25% | SLVT_SHARE | `scripts/slvt_share.tcl` |
+| starting utilization | 50% | 50.3% at floorplan, 50.4% placed | `make check-floorplan` |
+| SLVT share | at most 25% | 12.6% | placement, `scripts/slvt_share.tcl` |
 | pins | M6 west and east, M5 north and south | as required | `make check-floorplan` |
 | reserved M7 tracks | one in three free | kept by obstructions | `make check-floorplan` |
 | static IR drop | at most 3% per rail | not measured | needs the routed design |
 | setup and hold in func and shift, SS and FF | met | not measured | needs the routed design |
-| mutants | 26 of 30, 14 of 20 in control | MUTANTS | signoff `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | passed | signoff `coverage` |
 
 The figures come from the commit that carries this README. Timing at
@@ -64,4 +64,22 @@ folder and may be a link to a cache.
 
 ## Status
 
-OPEN_ITEMS
+The RTL, the bench, the protocol models, the constraints and the flow through
+placement are in place. The design is placed on the designed floorplan at
+943 ps with a worst setup slack of -22.2 ps at the slow corner, estimated
+from placement with ideal clocks, and all nine bench runs pass on the RTL.
+
+Open, with the figures that stand in `signoff/pending` where `signoff`
+judges them:
+
+- Mutants: 25 of 30 caught in the general draw, one short of the bar.
+- The size is 96,024 cells against about 50,000 planned. The queues, not the
+  walk contexts, set it (runs/r1).
+- No clock tree, routing, GDS, parasitics, power or IR figure exists yet, so
+  the full sign-off has not been run, and `make signoff` is expected to fail
+  on every layout, timing and deck check until the flow reaches GDS.
+- The RTL is not frozen.
+- The scan outputs are timed on `clk` in `func`, though chain 4 runs on
+  `cfg_clk`.
+- The pipeline protocol model completes only at a reduced latency
+  (doc/models.rst).
