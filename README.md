@@ -50,7 +50,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 kit from
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing check: bench, mutants, flow through global placement, early sign-off and the floorplan check |
+| `make ci` | the landing check: bench, coverage, mutants, flow through global placement, early sign-off and the floorplan check |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make synth floorplan place` | the flow, stage by stage, under `build/wigton_pre` |
 | `make check-floorplan` | the floorplan targets on the placed database |
