@@ -31,7 +31,7 @@ verdict_ok() {
 
 step sign_bench verdict_ok signoff/wigton_pre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
 step flow_place make -s ci-place
-step sign_early verdict_ok signoff/wigton_pre.toml -j 8 --early build/wigton_pre/global_placed.odb --out build/ci/signoff_early
+step sign_early verdict_ok signoff/wigton_pre.toml -j 8 --early build/wigton_pre/ci_place.odb --out build/ci/signoff_early
 step floorplan make -s check-floorplan
 
 echo "ci: failed steps: ${failures[*]:-none}"
