@@ -69,7 +69,9 @@
       "+test=regport",
       "+test=arbitration",
       "+test=resets +verilator+rand+reset+2",
-      "+test=reset_transfer +verilator+rand+reset+2"
+      "+test=reset_transfer +verilator+rand+reset+2",
+      "+test=backlog",
+      "+test=drain"
     ]
   },
   "spec": "doc/plan.rst",

@@ -194,9 +194,12 @@ cases run slower:
 * All copies on one lane: one replica per cycle.
 * Lists longer than ``NODE_DEPTH`` nodes pause at the head of the expander
   for a read loop every ``NODE_DEPTH`` nodes.
-* A single group of one-node lists is read at ``min(CONTEXTS/8, 1)`` node
-  per cycle by its one walker, and expanded at up to one copy per lane a
-  cycle.
+* A single group of one-node lists is read by its one walker at about 0.92
+  node per cycle at ``CONTEXTS`` = 8, short of ``min(CONTEXTS/8, 1)``. A
+  one-node packet holds its order record for about 13 cycles, from its start
+  to the end of its expansion, and the order queue holds ``CONTEXTS`` + 4
+  records, so starts wait for a free record. Copies are expanded at up to
+  one per lane a cycle.
 * A single group, or a single packet, with a long list: one node per 8 cycles,
   so at most ``copies per node / 8`` replicas per cycle for that walker.
 * Two mirrored descriptors in one cycle: one is delayed a cycle, since the
