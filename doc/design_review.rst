@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, in three
 passes: ordinary operation; limits, errors and mode changes; and the budgets.
-A second reading of the plan added the cases R1 to R5. Each row gives the
+A second reading of the plan added the cases R1 to R5, and the bench found
+P1. Each row gives the
 failing case, its severity, the fix now in the specification, and the bench
 run (``test=NAME``) or flow run that covers it.
 
@@ -142,3 +143,8 @@ run (``test=NAME``) or flow run that covers it.
      - serious
      - Two ordinary flip-flops after each synchronizer, so the logic sees assertion and release on clock edges.
      - ``test=resets``; timing run
+   * - P1
+     - One group of one-node lists is read at 0.925 node per cycle, not one, because a one-node packet holds its order record for about 13 cycles and the queue holds 12.
+     - minor
+     - None yet. Two more records a walker would cost about 3,000 cells and bring the netlist to its size ceiling, so the specification states the lower rate.
+     - ``test=latency``

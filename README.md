@@ -31,7 +31,7 @@ protocol models `doc/models.rst`.
 | reserved M7 tracks | one in three free | kept by obstructions | `make check-floorplan` |
 | static IR drop | at most 3% per rail | not measured | needs the routed design |
 | setup and hold in func and shift, SS and FF | met | not measured | needs the routed design |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | signoff `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | passed | signoff `coverage` |
 
 The figures come from the commit that carries this README. Timing at
@@ -67,12 +67,15 @@ folder and may be a link to a cache.
 The RTL, the bench, the protocol models, the constraints and the flow through
 placement are in place. The design is placed on the designed floorplan at
 943 ps with a worst setup slack of -22.2 ps at the slow corner, estimated
-from placement with ideal clocks, and all nine bench runs pass on the RTL.
+from placement with ideal clocks, and all eleven bench runs pass on the RTL.
 
 Open, with the figures that stand in `signoff/pending` where `signoff`
 judges them:
 
-- Mutants: 25 of 30 caught in the general draw, one short of the bar.
+- One group of one-node lists is read at 0.925 node per cycle, short of
+  the one node per cycle that eight contexts give, because the expander's
+  order queue runs out of records (bench `test=latency`). A deeper queue
+  would take the netlist to its size ceiling.
 - The size is 96,024 cells against about 50,000 planned. The queues, not the
   walk contexts, set it (runs/r1).
 - No clock tree, routing, GDS, parasitics, power or IR figure exists yet, so
