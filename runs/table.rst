@@ -14,7 +14,7 @@ r1    first synthesis, queues 2 deep   synthesis n/a         n/a          n/a   
 r2    node queues 4 deep               synthesis n/a         n/a          n/a         n/a        n/a   14,300
 r3a   first full placement             placement -8,135      -76,893      -12.3       n/a        n/a   not read
 r3b   scan_en free in the flow         placement -22.2       -22.2        +27.9       n/a        n/a   31,083 with macros
-r4    stock clock tree, stopped        CTS       -421        -170,490     -515.9      n/a        n/a   +0.4% in repair
+r4    stock tree, flow repair log      CTS       -421        -170,490     -515.9      n/a        n/a   +0.4% in repair
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
 Records: r1 (trial synthesis and the context count), r2 (sustained rate and
