@@ -41,5 +41,9 @@ The one remaining violation is ``scan_out[1]``, an output port timed in
 path, +6.9 ps, runs from ``ing1_valid`` through the arrival queue's walker
 fold into ``u_ingress.u_arrival.g_entry[1].walker[1]``.
 
+The run was made at the commit that first left ``scan_en`` free in the flow,
+where the flow still timed it at half a period. The false path that the flow
+now sets on it came after run r4.
+
 Not run at this stage: clock tree, routing, extraction, the fast corner with
 real clocks, and the ``shift`` mode.

@@ -29,7 +29,7 @@ protocol models `doc/models.rst`.
 | SLVT share | at most 25% | 12.6% | placement, `scripts/slvt_share.tcl` |
 | pins | M6 west and east, M5 north and south | as required | `make check-floorplan` |
 | reserved M7 tracks | one in three free | kept by obstructions | `make check-floorplan` |
-| static IR drop | at most 3% per rail | not measured | needs the routed design |
+| static IR drop | at most 3% per rail | not measured by sign-off; a flow estimate on an earlier outline at 431 mW read 5.5% (VDD) and 4.9% (VSS), about 1.4% and 1.2% scaled to the planned 106 mW | estimate only |
 | setup and hold in func and shift, SS and FF | met | not measured | needs the routed design |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | passed | signoff `coverage` |
