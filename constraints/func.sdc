@@ -28,6 +28,12 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # pin with no tree passed a transition of 315 ns into the SRAM enable gates.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # In the flow alone the enable is left untimed: it is static in func, and
+    # sign-off times it in shift at 10 ns. Timed here at half a period
+    # through its 25,000-load tree, it set 29,367 false setup misses after
+    # the clock tree.
+    set_false_path -from [get_ports scan_en]
 }
 
 # drivers and loads
