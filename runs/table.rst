@@ -15,8 +15,10 @@ r2    node queues 4 deep               synthesis n/a         n/a          n/a   
 r3a   first full placement             placement -8,135      -76,893      -12.3       n/a        n/a   not read
 r3b   scan_en free in the flow         placement -22.2       -22.2        +27.9       n/a        n/a   31,083 with macros
 r4    stock tree, flow repair log      CTS       -421        -170,490     -515.9      n/a        n/a   +0.4% in repair
+r5a   SDC read after the tree          CTS       -719        -5,599,184   not reached n/a        n/a   stopped
+r5b   and scan_en untimed in the flow  CTS       -162.8      -13,810      not reached n/a        n/a   33,170 with macros
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
 Records: r1 (trial synthesis and the context count), r2 (sustained rate and
 the node queue depth), r3 (placement and the scan enable transition), r4 (first clock tree,
-stopped in hold repair).
+stopped in hold repair), r5 (clock tree with the SDC read again after it).
