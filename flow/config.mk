@@ -57,6 +57,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 # the shift paths get hold repair; sign-off holds it at 0 by case analysis.
 export FLOW_SCAN_FREE = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# clock tree
+# The flow's own repair after the tree is off, and the post-tree hook reads
+# the SDC again so that the port budgets follow the tree, then repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/pdn_check.tcl
 export MIN_ROUTING_LAYER = M2
