@@ -52,7 +52,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 kit from
 | --- | --- |
 | `make ci` | the landing check: bench, coverage, mutants, flow through global placement, early sign-off and the floorplan check |
 | `make bench` | the bench on the RTL through `signoff` |
-| `make synth floorplan place` | the flow, stage by stage, under `build/wigton_pre` |
+| `make synth floorplan place` | the flow through placement, stage by stage, under `build/wigton_pre` |
 | `make check-floorplan` | the floorplan targets on the placed database |
 | `make xcheck` | four-state reset simulation |
 | `make scan-sim` | scan shift simulation through all 16 chains |
@@ -78,9 +78,11 @@ judges them:
   would take the netlist to its size ceiling.
 - The size is 96,024 cells against about 50,000 planned. The queues, not the
   walk contexts, set it (runs/r1).
-- No clock tree, routing, GDS, parasitics, power or IR figure exists yet, so
-  the full sign-off has not been run, and `make signoff` is expected to fail
-  on every layout, timing and deck check until the flow reaches GDS.
+- No clock tree database, routing, GDS, parasitics, power or IR figure
+  exists yet, so the full sign-off has not been run, and `make signoff` is
+  expected to fail on every layout, timing and deck check until the flow
+  reaches GDS. Two clock tree runs were stopped in repair (runs/r4, r5); the
+  project's own clock script with the SRAM clock tap is not written yet.
 - The RTL is not frozen.
 - The scan outputs are timed on `clk` in `func`, though chain 4 runs on
   `cfg_clk`.
