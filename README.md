@@ -6,8 +6,9 @@ packet's replication list in sixteen node banks, and sends one replica per
 copy into four 128-bit recirculation slot lanes, with one copy count per
 packet back to the buffer manager. It is one flat ASAP7 block with 21 SRAM
 macros, clocked at 943 ps at the SS corner. The design is not signed off:
-the flow stops at placement, and the open items are listed below and in
-`signoff/pending`.
+the flow stops at placement, and the open items are listed below. The
+checks that CI runs all pass, so `signoff/pending` has no rows yet. The full
+sign-off has not been run, so its misses are not yet listed there.
 
 ![placed layout](runs/placed.png)
 
@@ -69,8 +70,7 @@ placement are in place. The design is placed on the designed floorplan at
 943 ps with a worst setup slack of -22.2 ps at the slow corner, estimated
 from placement with ideal clocks, and all eleven bench runs pass on the RTL.
 
-Open, with the figures that stand in `signoff/pending` where `signoff`
-judges them:
+Open:
 
 - One group of one-node lists is read at 0.925 node per cycle, short of
   the one node per cycle that eight contexts give, because the expander's
