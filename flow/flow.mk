@@ -69,9 +69,14 @@ cts: place
 	  cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb)
 
 # global and detailed routing, antenna repair, filler cells
+# With the C library's allocator, detailed routing at eight threads passed
+# 46 GB and was stopped by the kernel. With jemalloc it peaked at 42 GB.
+FLOW_JEMALLOC ?= /lib/x86_64-linux-gnu/libjemalloc.so.2
+
 route: cts
 	$(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_BUILD)/routed.odb, \
-	  $(FLOW_ORFS) do-route && \
+	  test -f $(FLOW_JEMALLOC) && \
+	  LD_PRELOAD=$(FLOW_JEMALLOC) $(FLOW_ORFS) do-route && \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb)
 
 # metal fill, final report with extraction, GDS

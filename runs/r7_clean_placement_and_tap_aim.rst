@@ -60,5 +60,7 @@ Detailed routing of r6
 Detailed routing of the r6 database was stopped by the kernel's memory
 limit at the start of its second pass, after 51 minutes and with 46 GB in
 use (43,037 violations after the first pass, mostly M2 end-of-line and
-spacing). It was started again with the allocator limited to two arenas
-(``MALLOC_ARENA_MAX=2``) and six threads, with nothing else routing.
+spacing). It was started again with jemalloc as the allocator
+(``LD_PRELOAD``), eight threads and a swap file, with nothing else routing.
+That run peaked at 42 GB and ended clean after seven passes in 3 h 19 min
+(r8).

@@ -2,10 +2,14 @@ include = "signoff/wigton_pre.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; another run is judged with -D flow=build/NAME
+[vars]
+flow = "build/wigton_pre"
+
 [files]
-synth = "build/wigton_pre/results/asap7/wigton_pre/base/1_2_yosys.v"
-odb = "build/wigton_pre/results/asap7/wigton_pre/base/6_final.odb"
-gds = "build/wigton_pre/results/asap7/wigton_pre/base/6_final.gds"
+synth = "$flow/results/asap7/wigton_pre/base/1_2_yosys.v"
+odb = "$flow/results/asap7/wigton_pre/base/6_final.odb"
+gds = "$flow/results/asap7/wigton_pre/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +35,24 @@ reason = "the scan chains are stitched after placement, so the RTL ties scan_out
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "each reset is asserted asynchronously and released through its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cfg.cfg_req", "u_reg_core.core_ack", "u_core_reset.reset"]
+reason = "register port request and acknowledge, and the core reset as the configuration side records it, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cfg.cfg_addr", "u_reg_cfg.cfg_wdata", "u_reg_cfg.cfg_we"]
+reason = "held while cfg_req is high; the core takes them through a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata"]
+reason = "held while core_ack is high; the configuration side takes it into reg_rdata after the synchronized acknowledge"
