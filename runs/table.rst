@@ -3,9 +3,14 @@ Runs
 ====
 
 Each row is one flow run of the full netlist. Timing is setup at the SS
-corner in ``func`` with the sign-off SDC, ideal clocks and wires estimated
-from placement. Hold is the fast-corner figure with ideal clocks. Routing
-overflow and DRC counts need a routed design, which no run has reached yet.
+corner in ``func`` with the sign-off SDC. Up to r5 it has ideal clocks and
+wires estimated from placement, and hold is the fast-corner figure. For r6
+and r7 it is the flow's own figure with the clock tree built (r7 at global
+routing, where its worst path is a scan path that sign-off does not time in
+``func``). For r8 and r9 it is the sign-off command's, with extracted
+parasitics, and hold is the worst over the corners. DRC counts the router's
+violations, then the rule classes that the sign-off deck found beyond a
+stock block's.
 
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 run   change                           stage     WNS (ps)    TNS (ps)     hold (ps)   overflow   DRC   cell area (um2)
@@ -17,8 +22,15 @@ r3b   scan_en free in the flow         placement -22.2       -22.2        +27.9 
 r4    stock tree, flow repair log      CTS       -421        -170,490     -515.9      n/a        n/a   +0.4% in repair
 r5a   SDC read after the tree          CTS       -719        -5,599,184   not reached n/a        n/a   stopped
 r5b   and scan_en untimed in the flow  CTS       -162.8      -13,810      not reached n/a        n/a   33,170 with macros
+r6    own SRAM tap, scan enable tree   CTS       -25.1       -57          +15.0       0          n/a   not read
+r7    committed flow, tap aim 50 ps    GRT       -53.6       n/a          +15.0       0          n/a   +6.7% in repair
+r8    r6 routed, trial sign-off        GDS       -20.8       -164.3       -2.9        0          0; 1  32,667 (53%)
+r9    r7 routed, recorded sign-off     GDS       -13.2       -51.4        -5.4        0          0; 1  34,430 (56%)
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
 Records: r1 (trial synthesis and the context count), r2 (sustained rate and
 the node queue depth), r3 (placement and the scan enable transition), r4 (first clock tree,
-stopped in hold repair), r5 (clock tree with the SDC read again after it).
+stopped in hold repair), r5 (clock tree with the SDC read again after it),
+r6 (own SRAM clock tap), r7 (placement of the committed flow and the tap
+aim), r8 (first routed database and a trial sign-off run), r9 (the
+committed flow to GDS and the recorded sign-off run).

@@ -1,0 +1,28 @@
+name,figure,value
+wigton_pre,bench_arbitration_max_count_cycles,42
+wigton_pre,bench_counts_per_cycle,1.997
+wigton_pre,bench_descriptors_per_cycle,2
+wigton_pre,bench_far_bank_latency_cycles,7
+wigton_pre,bench_hot_group_replicas_per_cycle,4
+wigton_pre,bench_max_overrun_replicas,2
+wigton_pre,bench_replicas_per_cycle,4
+wigton_pre,bench_traffic_end_ns,5964.9
+wigton_pre,bench_traffic_start_ns,3136.4
+wigton_pre,bench_transfer_cycles,55
+wigton_pre,bench_walker0_nodes_per_cycle,0.925
+wigton_pre,bench_walker1_nodes_per_cycle,0.925
+wigton_pre,bench_walker2_nodes_per_cycle,0.925
+wigton_pre,bench_walker3_nodes_per_cycle,0.925
+wigton_pre,cell_area_um2,20062.2
+wigton_pre,core_area_um2,61222
+wigton_pre,die_area_um2,63508.1
+wigton_pre,excepted_endpoints,364
+wigton_pre,exceptions,18
+wigton_pre,hold_slack_ns,-0.005433
+wigton_pre,max_delays_ns,0.943
+wigton_pre,period_ns,0.943
+wigton_pre,power_mw,158.492
+wigton_pre,setup_slack_ns,-2.53624
+wigton_pre,synth_cells,96003
+wigton_pre,timed_endpoints,116776
+wigton_pre,wire_length_um,913138
