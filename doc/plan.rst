@@ -186,6 +186,14 @@ node per cycle. A walk context issues a node read once every 8 cycles, so a
 walker reads ``min(CONTEXTS/8, 1)`` nodes per cycle while no read is refused.
 Each lane sends one replica per cycle while its credit is high.
 
+Each lane grants one walker's lane queue a cycle, round robin. A walker whose
+walk queue is full is served first on every lane where it has a copy,
+because ingress takes descriptors in arrival order and waits for that
+walker. With equal shares such a walker drained too slowly, the other
+walkers ran dry, and the lanes lost four cycles in 1500 on a random workload
+(run r8). Copies of one group stay in one walker's lane queues, so the
+orders above are kept.
+
 Four replicas per cycle are sustained when, over the window measured, all
 four lanes always have copies ready, for example packets of random groups with
 lists of one to three nodes whose ports are spread over the four lanes. These
@@ -494,6 +502,9 @@ Unit interfaces
    * - ``lane_valid/replica/pop``
      - expander, slots
      - head of each lane queue, popped when granted
+   * - ``walker_full``
+     - ingress, slots
+     - the walker's walk queue is full, registered in the slots
    * - ``count_valid/handle/copies/pop``
      - expander, slots
      - head of the count queue, popped when sent
@@ -543,6 +554,11 @@ rectangle with the long side north-south, in a die of 179.28 x 354.24 um. Both
 core sides are multiples of 2.16 um, the least common multiple of the 0.27 um
 rows and the 0.048 um M4 pitch, so that a macro on that grid has its pins on
 M4 tracks and its edges on rows. Utilization is 50.3% at floorplan.
+
+The RTL is frozen, and with it this outline: the die of 179.28 x 354.24 um,
+the pin edges and layers, and the reserved M7 tracks stay as they are for
+the pipe floorplan. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 Macros
 ------

@@ -32,7 +32,8 @@ module pre_ingress
   output logic [63:0]             table_rdata,
 
   output logic [1:0]              group_errors,
-  output logic [1:0]              session_misses
+  output logic [1:0]              session_misses,
+  output logic [WALKERS-1:0]      walker_full
 );
 
   // descriptor ports
@@ -311,6 +312,8 @@ module pre_ingress
       session_misses <= {1'b0, |(write & session_error)};
     end
   end
+
+  assign walker_full = ~room;
 
   // walker queues
   for (genvar w = 0; w < WALKERS; w++) begin : g_queue

@@ -17,6 +17,7 @@ module pre_slot_sched
   output logic [LANES-1:0]                   slot_valid,
   output logic [LANES-1:0][127:0]            slot_data,
   input  logic [LANES-1:0]                   slot_credit,
+  input  logic [WALKERS-1:0]                 walker_full,
 
   output logic [1:0]                         cnt_valid,
   output logic [1:0][31:0]                   cnt_handle,
@@ -35,15 +36,27 @@ module pre_slot_sched
       slot_credit_q <= slot_credit;
   end
 
+  // a walker that holds up ingress is served first
+  logic [WALKERS-1:0] urgent;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      urgent <= '0;
+    else
+      urgent <= walker_full;
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [WALKERS-1:0]            request;
+    logic [WALKERS-1:0]            urgent_request;
     logic [WALKERS-1:0]            grant;
     logic                          load;
     replica_t [WALKERS-1:0]        granted;
     replica_t                      chosen;
 
     for (genvar w = 0; w < WALKERS; w++) begin : g_walker
-      assign request[w] = lane_valid[w][l];
+      assign urgent_request[w] = lane_valid[w][l] & urgent[w];
+      assign request[w] = lane_valid[w][l] & (urgent[w] | ~|urgent_request);
       assign lane_pop[w][l] = grant[w];
       assign granted[w] = lane_replica[w][l] & {$bits(replica_t){grant[w]}};
     end

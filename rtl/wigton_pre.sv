@@ -158,6 +158,8 @@ module wigton_pre
   logic    [WALKERS-1:0] start_ready;
   packet_t [WALKERS-1:0] start_packet;
 
+  logic [WALKERS-1:0] walker_full;
+
   pre_ingress u_ingress (
     .clk             (clk),
     .reset           (core_reset),
@@ -183,7 +185,8 @@ module wigton_pre
     .table_done      (table_done),
     .table_rdata     (table_rdata),
     .group_errors    (group_errors),
-    .session_misses  (session_misses)
+    .session_misses  (session_misses),
+    .walker_full     (walker_full)
   );
 
   // walkers and expanders
@@ -376,6 +379,7 @@ module wigton_pre
     .slot_valid   (slot_valid),
     .slot_data    (slot_data),
     .slot_credit  (slot_credit),
+    .walker_full  (walker_full),
     .cnt_valid    (cnt_valid),
     .cnt_handle   (cnt_handle),
     .cnt_copies   (cnt_copies)

@@ -78,8 +78,11 @@ The RTL is frozen, with the outline, pin edges and reserved M7 tracks, from
 the commit that follows run r9. That commit changes the slot scheduler so
 that a walker that holds up ingress is served first on each lane. The
 workload test had lost four cycles in 1500 with 36 of 200 seeds (3.981 to
-3.997 replicas per cycle). With the change all 200 seeds give 4.000, and
-every other bench run passes. No routed database of the frozen RTL exists
+3.997 replicas per cycle). With the change seeds 1 to 200 give 4.000 in a
+bench build of the changed sources, as do seeds 1 to 20 in the sign-off
+command's build, and every other bench run passes. The change has not been through a design
+review of its own, and its new path (the walk queues' room, across the
+central band to the slot scheduler) has not been timed. No routed database of the frozen RTL exists
 yet, so the next `make signoff` rebuilds from synthesis. A later RTL change
 needs a reason from a report, a review or a failing test.
 
