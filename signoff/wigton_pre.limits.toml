@@ -1,9 +1,10 @@
 kind = "block"
 kit = "asap7"
 
-# The planned size is about 50,000 cells. The size check allows 1.5 times this
-# setting, so the ceiling is 100,000 cells, twice the planned size.
-cells = 66667
+# The planned size, corrected after trial synthesis, is about 97,000 cells
+# (eight contexts). The size check allows 1.5 times this setting, so the
+# ceiling is 194,000 cells, twice the planned size.
+cells = 129334
 
 [timing]
 # crossings and asynchronous inputs are bounded by one core period
@@ -95,3 +96,9 @@ min = 4.0
 [[goal]]
 figure = "bench_far_bank_latency_cycles"
 max = 7
+
+# outline, fixed at RTL freeze: 179.28 x 354.24 um die
+[[goal]]
+figure = "die_area_um2"
+min = 63508
+max = 63509
