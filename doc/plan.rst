@@ -186,6 +186,13 @@ node per cycle. A walk context issues a node read once every 8 cycles, so a
 walker reads ``min(CONTEXTS/8, 1)`` nodes per cycle while no read is refused.
 Each lane sends one replica per cycle while its credit is high.
 
+A one-node packet holds its record in the expander's order queue for about
+13 cycles, from its start to the end of its expansion. The order queue holds
+``CONTEXTS`` + 5 records, 13 at ``CONTEXTS`` = 8, so that a walker reading
+one-node lists keeps ``min(CONTEXTS/8, 1)`` nodes per cycle. With
+``CONTEXTS`` + 4 records, one group of one-node lists was read at 0.925 node
+per cycle (run r10).
+
 Each lane grants one walker's lane queue a cycle, round robin. A walker whose
 walk queue is full is served first on every lane where it has a copy,
 because ingress takes descriptors in arrival order and waits for that
@@ -202,12 +209,6 @@ cases run slower:
 * All copies on one lane: one replica per cycle.
 * Lists longer than ``NODE_DEPTH`` nodes pause at the head of the expander
   for a read loop every ``NODE_DEPTH`` nodes.
-* A single group of one-node lists is read by its one walker at about 0.92
-  node per cycle at ``CONTEXTS`` = 8, short of ``min(CONTEXTS/8, 1)``. A
-  one-node packet holds its order record for about 13 cycles, from its start
-  to the end of its expansion, and the order queue holds ``CONTEXTS`` + 4
-  records, so starts wait for a free record. Copies are expanded at up to
-  one per lane a cycle.
 * A single group, or a single packet, with a long list: one node per 8 cycles,
   so at most ``copies per node / 8`` replicas per cycle for that walker.
 * Two mirrored descriptors in one cycle: one is delayed a cycle, since the
@@ -297,9 +298,12 @@ bound of its own, but the host's transfers are far apart.
 Walk contexts
 -------------
 
-Each walker has ``CONTEXTS`` contexts (range 6 to 12). The block uses 8. At
-6 contexts the trial synthesis is smaller, but the bench's sustained workload
-gave 3.995 replicas per cycle, below the required four. A context
+Each walker has ``CONTEXTS`` contexts (range 6 to 12). The block uses 8,
+the count whose netlist comes nearest the planned size of about 97,000 cells
+while every bench figure holds (Size). At 6 contexts the sustained workload
+gave 3.995 replicas per cycle, below the required four. At 7 and at 8 every
+figure holds, and 8 reads one node per cycle a walker against 0.875 at 7.
+A context
 holds one packet's walk: the current pointer, the hop count and the packet's
 drain epoch. A context is freed in the cycle its walk ends, and may take the
 next packet of the walker's queue in that cycle. Any ready context may take a
@@ -312,7 +316,7 @@ less the walker's own write at the same edge, and never a pop at that edge.
 A packet without a walk writes its one entry at start, so it needs a free
 entry then, and a cycle in which no return writes an entry. It counts as
 ended, for the drain, at its start. Starting a packet needs room in the
-expander's order queue, which holds ``CONTEXTS`` + 4 records.
+expander's order queue, which holds ``CONTEXTS`` + 5 records.
 
 Expansion
 ---------
@@ -659,6 +663,43 @@ met it (run r9). On the routed clock nets ``T`` came out up to 20 ps below the
 estimate that the tree was built on (run r9, 24.8 ps at one bank). The tree
 therefore aims at ``T`` = 65 ps at the fast corner, within 10 ps.
 
+Size
+----
+
+The planned size is about 97,000 cells at ``CONTEXTS`` = 8, from trial
+synthesis, and the specification's ceiling is twice that. The queues, not the
+contexts, set most of it (run r1). With the order queue at ``CONTEXTS`` + 5
+records, both counts that keep the sustained rate were synthesized and run
+through the whole bench (run r11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - cells
+     - cell area (um2)
+     - replicas per cycle, seeds 1 to 20
+     - far-bank node read (cycles)
+     - nodes per cycle a walker
+     - longest count wait (cycles)
+   * - 7
+     - 92,343
+     - 27,951
+     - 4.000 at every seed
+     - 7
+     - 0.874
+     - 57
+   * - 8
+     - 98,678
+     - 28,741
+     - 4.000 at every seed
+     - 7
+     - 1.000
+     - 42
+
+Eight contexts come within 1.7% of the planned size and seven 4.8% below it,
+so the block uses 8.
+
 Power and IR drop
 -----------------
 
@@ -673,3 +714,23 @@ session table is 6.08 um wide, so the 5.4 um pitch of the core's M5 straps
 gives it one strap of each net, and it had the worst drop of the block
 (3.27% in run r9) though it takes the least power. It has M5 straps of its
 own at 1.08 um.
+
+Changes after freeze
+====================
+
+The RTL was frozen with the outline. Each later change has a reason from a
+bench figure or a review, and its own design review (doc/design_review.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - figures
+   * - The slot scheduler serves a walker whose walk queue is full first.
+     - The workload lost four cycles in 1500 on 36 of 200 seeds (runs r8 and r9).
+     - 4.000 replicas per cycle on seeds 1 to 20.
+   * - The expander's order queue holds ``CONTEXTS`` + 5 records, not ``CONTEXTS`` + 4.
+     - One group of one-node lists was read at 0.925 node per cycle (run r10, ``test=latency``), because a one-node packet holds its record for about 13 cycles.
+     - 1.000 node per cycle at every walker, for one group and for four groups (run r11).
+

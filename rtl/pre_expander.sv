@@ -32,7 +32,7 @@ module pre_expander
   localparam int PORT_W = 5;
   localparam int RANKS = PORTS / LANES;
   localparam int BYTES = PORTS / 8;
-  localparam int ORDER_DEPTH = CONTEXTS + 4;
+  localparam int ORDER_DEPTH = CONTEXTS + 5;
   localparam int ORDER_PTR_W = $clog2(ORDER_DEPTH);
   localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 1);
   localparam int LANE_DEPTH = 2;

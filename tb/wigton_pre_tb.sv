@@ -926,7 +926,7 @@ module wigton_pre_tb;
     longint interval;
     int latency[16];
     int far;
-    max_cycles = 8000;
+    max_cycles = 14000;
     start_clean();
     for (int i = 0; i < 17; i++) pointers[i] = {8'(8'h30 + i), 4'(i % 16)};
     for (int i = 0; i < 17; i++) set_node(pointers[i], make_node(i < 16 ? pointers[i + 1] : 12'h000, i == 16, 16'(i), 32'h1 << (4 * (i % 8) + 2), 1'b0));
@@ -970,37 +970,53 @@ module wigton_pre_tb;
     finish_test();
   endtask
 
-  // A single group of one-node lists is read at one node a cycle by its walker, which needs every
-  // context. One copy a node keeps the lane ahead of the walker. The block reaches 0.925 here, short
-  // of the stated rate, so the bound is set at 0.9, which still fails a walker that loses a context.
+  // Walker read rate (specification, Performance): a walker reads min(CONTEXTS/8, 1) node a
+  // cycle, since each context holds one read of 8 cycles. One group of one-node lists, and four
+  // groups of one-node lists sent in turn, are read by their one walker, one copy a node, so
+  // that the lane stays ahead of the walker. Over 160 packets the counts must leave within
+  // ceil(160 * 8 / CONTEXTS) cycles, else the run fails.
+  localparam int CONTEXTS = 8;  // the block's setting (specification, Flow control)
+
   task automatic walker_read_rate();
-    bit [11:0] group;
+    for (int walker = 0; walker < 4; walker++) begin
+      read_rate_case(walker, 1);
+      read_rate_case(walker, 4);
+    end
+  endtask
+
+  task automatic read_rate_case(int walker, int group_count);
+    bit [11:0] groups[4];
     bit [11:0] pointer;
     bit [31:0] handles[$];
     desc_t desc;
     longint first_count;
     longint last_count;
+    longint bound;
     real rate;
-    for (int walker = 0; walker < 4; walker++) begin
-      group = group_at(walker, 'h32, 0);
-      pointer = {8'h50, 4'(5 * walker + 2)};
-      set_node(pointer, make_node(12'h0, 1'b1, 16'h5000 + 16'(walker), 32'h1 << (9 * walker + 1), 1'b1));
-      stage_group(group, make_group_entry(pointer, 1'b1, 1'b0));
-      flush_groups();
-      handles.delete();
-      for (int i = 0; i < 240; i++) begin
-        desc = make_desc(group);
-        handles.push_back(desc.handle);
-        send(i % 2, desc);
-      end
-      wait_sent(1000);
-      wait_done(handles[$], 1000);
-      first_count = sb.by_handle[handles[40]].count_cycle;
-      last_count = sb.by_handle[handles[200]].count_cycle;
-      rate = 160.0 / real'(last_count - first_count);
-      $display("FIGURE walker%0d_nodes_per_cycle %0.3f", walker, rate);
-      if (rate < 0.9) fail($sformatf("walker %0d reads %0.3f one-node lists per cycle, expected 1", walker, rate));
+    for (int g = 0; g < group_count; g++) begin
+      groups[g] = group_at(walker, 'h32 + 2 * g + (group_count > 1), 0);
+      pointer = {8'(8'h50 + 8'(group_count > 1) + 2 * g), 4'(5 * walker + 3 * g + 2)};
+      set_node(pointer, make_node(12'h0, 1'b1, 16'h5000 + 16'(16 * g + walker), 32'h1 << (9 * walker + g + 1), 1'b1));
+      stage_group(groups[g], make_group_entry(pointer, 1'b1, 1'b0));
     end
+    flush_groups();
+    handles.delete();
+    for (int i = 0; i < 240; i++) begin
+      desc = make_desc(groups[i % group_count]);
+      handles.push_back(desc.handle);
+      send(i % 2, desc);
+    end
+    wait_sent(1000);
+    wait_done(handles[$], 1000);
+    first_count = sb.by_handle[handles[40]].count_cycle;
+    last_count = sb.by_handle[handles[200]].count_cycle;
+    bound = (160 * 8 + CONTEXTS - 1) / CONTEXTS;
+    if (CONTEXTS >= 8) bound = 160;
+    rate = 160.0 / real'(last_count - first_count);
+    $display("FIGURE walker%0d_%0dgroup_nodes_per_cycle %0.3f", walker, group_count, rate);
+    if (last_count - first_count > bound)
+      fail($sformatf("walker %0d, %0d group(s) of one-node lists: 160 nodes in %0d cycles, expected %0d at most (%0.3f node per cycle)",
+                     walker, group_count, last_count - first_count, bound, rate));
   endtask
 
   // ordering within a packet, within a group and between ports
