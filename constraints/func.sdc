@@ -36,6 +36,13 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
     set_false_path -from [get_ports scan_en]
 }
 
+# The flow holds fanout to FLOW_MAX_FANOUT, so that no repaired net drives
+# more loads than routed wire can hold within the slew limit. Sign-off reads
+# no fanout limit here.
+if {[info exists ::env(FLOW_MAX_FANOUT)]} {
+    set_max_fanout $::env(FLOW_MAX_FANOUT) [current_design]
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]

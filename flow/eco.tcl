@@ -51,6 +51,67 @@ foreach inst [$block getInsts] {
 # it redoes at the end are not written into any wire.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
+
+# slew and capacitance
+# Routed loads can pass the limits that repair held on estimates (run r10:
+# 19 loads of one BUFx6f at 336 ps against 320 ps). The driver of each pin
+# over a limit is swapped to its SLVT flavour, which keeps footprint and
+# wires, for up to three rounds.
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set electrical_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    set pins [electrical_violators]
+    puts "eco: round $round, [llength $pins] pins over the slew or capacitance limit"
+    if {[llength $pins] == 0} {
+        break
+    }
+    set drivers {}
+    foreach pin_name $pins {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            lappend drivers [get_name [get_cells -of_objects $driver]]
+        }
+    }
+    set changed 0
+    foreach inst_name [lsort -unique $drivers] {
+        set inst [$block findInst $inst_name]
+        set master_name [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_[RL]$} $master_name {_ASAP7_75t_SL} faster]} {
+            continue
+        }
+        set master [[ord::get_db] findMaster $faster]
+        if {$master eq "NULL" || $master eq ""} {
+            continue
+        }
+        puts "eco: $inst_name $master_name -> $faster"
+        $inst swapMaster $master
+        incr changed
+        incr electrical_swaps
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+set pins [electrical_violators]
+puts "eco: $electrical_swaps drivers swapped for slew or capacitance, [llength $pins] pins still over a limit"
+foreach pin_name [lrange $pins 0 19] {
+    puts "eco: still over a limit: $pin_name"
+}
 global_route -end_incremental
 
 # Nothing may be added, removed, moved or changed in footprint.
