@@ -12,6 +12,7 @@ include protocol/model.mk
 include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
 include tests/project/project.mk
+include tests/formal/formal.mk
 include handoff/handoff.mk
 
 bench:

@@ -178,8 +178,9 @@ following choices. The RTL must do the same or stay within them.
    request, less any entry that the walker writes at the same edge. A pop at
    the same edge is not counted, and a write to a queue that is full before
    the edge is an error even if the queue is popped at that edge.
-#. A start needs a free record in the order queue. The order queue depth is
-   not given. The models use ``CONTEXTS`` + 1, and the RTL may use more.
+#. A start needs a free record in the order queue. The specification gives
+   ``CONTEXTS`` + 5 records. The models use ``CONTEXTS`` + 1, and no model
+   has been run at the larger depth.
 #. The cycle counter ``c`` counts modulo a multiple of 32 (the models use four
    periods). A counter that wraps anywhere else breaks the rotation at the
    wrap.
@@ -222,3 +223,44 @@ gives a testbench case.
 #. Walkers 0 to 3 busy with one-node lists whose nodes are all in bank 0, so
    that reads meet every period. Every read that the register port does not
    refuse must be granted by its fourth try, within 32 cycles of its first try.
+
+Walker mutant proof
+===================
+
+One mutant of the sign-off draw survives the bench: bit 0 of the walker's
+``return_free`` forced high (``rtl/pre_walker.sv``). ``make formal`` proves
+the mutated walker equivalent to the original with SymbiYosys, by
+k-induction on smtbmc with Yices. The miter (``tests/formal/``) holds both
+copies on the same inputs, and compares every output under its valid bit and
+the two copies' state. ``tests/formal/mutate_walker.sh`` writes the mutant
+into ``build/formal``, so the RTL is never changed.
+
+The walker is proved alone, with the hub and the expander replaced by these
+rules of the specification:
+
+#. A return (``e6_valid``) comes only exactly six cycles after a read left
+   E0 with no reset between (The walk pipeline; Unit interfaces).
+#. ``node_free`` of a context never falls by more than the walker's own
+   write of the cycle before. Pops and reset may raise it (Walk contexts).
+#. ``scan_en`` is low (Test). Reset lasts at least one cycle, and every
+   other input is free in every cycle.
+
+Invariants on the reads in flight and the waiting contexts are asserted and
+proved with the rest. With the second rule removed, bounded model checking
+finds a difference in ``start_ready`` after 17 steps, so the equivalence
+rests on it.
+
+=============== ============ ======== ======= ===================================
+task            contexts     engine   time    result
+=============== ============ ======== ======= ===================================
+equivalent      8            yices    9 s     proof by k-induction, depth 6
+equivalent_6    6            yices    4 s     proof by k-induction, depth 6
+equivalent_12   12           yices    98 s    proof by k-induction, depth 6
+reach           8            yices    11 s    all 6 covers reached by step 17
+selftest        8, bit 1     yices    80 s    fails in the base case at step 17
+=============== ============ ======== ======= ===================================
+
+``make formal-selftest`` must find the bit 1 mutant, which is not
+equivalent, by bounded model checking from reset. ``make formal-cross`` runs
+the same proof on smtbmc with Z3 and on ABC's PDR (about 20 minutes). The
+contexts 7 and 9 to 11 were not run.

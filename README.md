@@ -78,6 +78,7 @@ Debian package `rumur`.
 | `make handoff handoff-check` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under `build/handoff` |
 | `make picture` | the layout picture `runs/layout.png` from the final database |
 | `make model` | the protocol models (outside CI) |
+| `make formal formal-selftest` | the equivalence proof of the surviving walker mutant, and its check on a mutant that is not equivalent (outside CI; needs SymbiYosys and Yices) |
 | `make signoff` | the flow to GDS, then the project's own checks beside the full sign-off run, recorded in `runs/signoff.csv` |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` is a scratch
@@ -107,10 +108,11 @@ sign-off command judges it:
   cells; the queues, not the walk contexts, set it (runs/r1).
 - The pipeline protocol model completes only at a reduced latency
   (doc/models.rst).
-- One mutant survives (bit 0 of the walker's free count forced high). It
-  is argued equivalent: a refused node read always returns to a context
-  whose node queue has a free entry, so reissue and pause never differ. No
-  proof of it has landed.
+- One mutant survives the bench (bit 0 of the walker's free count forced
+  high). `make formal` proves the mutated walker equivalent to the original
+  by k-induction at 6, 8 and 12 contexts, with the hub and the expander
+  replaced by the specification's rules for them (doc/models.rst, Walker
+  mutant proof). The proof runs outside CI.
 - No constraint limits clock-path slew (`set_max_transition -clock_path`),
   so no own clock slew script exists. The sign-off `clocks` check passed its
   slew items in r10.
