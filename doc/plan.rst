@@ -677,7 +677,7 @@ through the whole bench (run r11).
 
    * - ``CONTEXTS``
      - cells
-     - cell area (um2)
+     - area with macros (um2)
      - replicas per cycle, seeds 1 to 20
      - far-bank node read (cycles)
      - nodes per cycle a walker

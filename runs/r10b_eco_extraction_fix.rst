@@ -26,8 +26,16 @@ hold (FF)                   +4.2 ps                      +4.2 ps
 slew                        19 pins, up to 336 ps        19 pins, up to 336 ps
 =========================== ============================ ==============================
 
-So the 37 missing M2 shapes were ends of the lost patch wires too: with the
-patches kept, every database shape is in the GDS. The sign-off run ended in
+The 37 missing M2 shapes came from the same extraction. Detailed routing
+leaves 49 M2 segments 3 nm long with no extension at one end, each written
+as a path of its own. ``extract_parasitics`` reorders every wire into
+connected paths, so each stub became the last segment of its neighbour's
+path (``VIA23 ( 57000 * ) ( 56997 * 0 )``). KLayout's DEF reader, which
+streams the GDS, joins an end segment shorter than half the wire width into
+the segment before it and then draws no extension at the joint, so 6 x 18 nm
+of M2 that the database holds was not streamed. Rebuilding r10's form from
+its routed database with the extraction gave the same 37 places; the
+router's own form, which r10b keeps, gives none. The sign-off run ended in
 SIGNOFF FAIL on three items. The slew row stands (19 loads of ``net12255``,
 a BUFx6f placement buffer with 65 loads). The pending rows of routing, deck
 and GDS failed as "nothing fails under the pending row", which is the

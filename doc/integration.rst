@@ -1,0 +1,342 @@
+=========================
+Wigton-PRE integration
+=========================
+
+The pipe floorplan places four copies of ``wigton_pre``, one per pipe. Each
+copy is a hard block of 179.28 x 354.24 um with its signal pins on M5 and M6
+at the edges, its supply pins on M9, and every third M7 track left free for
+routes of the top level. The block's floorplan is described in the Wigton-PRE
+floorplan note, its ports and registers in the Wigton-PRE interface.
+
+Figures come from run r10b, the routed database of run r10 after its ECO
+stage was fixed, unless a row names another run. The RTL of that database
+predates the order-queue change listed in the Wigton-PRE specification
+(Changes after freeze), so every view is to be rebuilt from the next full run
+with the commands at the end of this note.
+
+Outline and orientation
+=======================
+
+The die is 179.28 x 354.24 um with its origin at the lower left corner, and
+the core is inset by 2.16 um on every side. The margin holds the pins and the
+wires that leave them. It contains no cells, and the supply straps stop at
+the core edge. The block was built and timed at R0.
+
+The block's pin and routing tracks lie at 0.012 + 0.048 k um (M5) and
+0.016 + 0.064 k um (M6 rows and M7 columns) from its origin, and each copy
+must be placed so that they fall on the top level's tracks. MX keeps that
+possible, with the copy's y chosen for the mirrored M6 tracks, and exchanges
+the north and south edges. MY and R180 cannot put the M5 and M7 columns on
+the grid at once, because the mirrored tracks need shifts of 0.024 um on M5
+and 0.016 um on M7, which no placement gives both, so they must not be used.
+
+Pins and port budgets
+=====================
+
+Pins sit in the order below along each edge: the west and east edges from
+south to north, the north and south edges from west to east. Buses start at
+bit 0. The order is kept in ``flow/pin_order.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - order
+     - clock
+     - budget, func (max, min)
+   * - west
+     - M6
+     - ``ing1_valid``, ``ing1_desc[0:95]``, ``ing1_ready``, ``clk``, ``ing0_valid``, ``ing0_desc[0:95]``, ``ing0_ready``
+     - ``clk``
+     - 420 ps, 0 in and out
+   * - east
+     - M6
+     - for N = 3 down to 0: ``slotN_credit``, ``slotN_valid``, ``slotN_data[0:127]``
+     - ``clk``
+     - 470 ps, 0 in and out
+   * - north
+     - M5
+     - ``cnt0_valid``, ``cnt0_handle[0:31]``, ``cnt0_copies[0:15]``, then the same for ``cnt1``
+     - ``clk``
+     - 380 ps, 0 out
+   * - south
+     - M5
+     - ``scan_in[0:15]``, ``scan_en``, ``rst_n``, ``cfg_rst_n``, ``cfg_clk``, ``reg_req``, ``reg_we``, ``reg_addr[0:15]``, ``reg_wdata[0:31]``, ``reg_ack``, ``reg_rdata[0:31]``, ``scan_out[0:15]``
+     - ``cfg_clk`` for ``reg_*``
+     - ``reg_*``: 2.0 ns, 0 in and out
+
+Scan ports are budgeted at half a period in func: 471.5 ps on ``clk`` for
+chains 0 to 14 and 2.5 ns on ``cfg_clk`` for chain 15. In shift both clocks
+run at 10 ns and every port has 3.0 ns. The budgets count from the mean
+clock arrival at the block's registers (``at_mean_arrival`` in the
+constraints), so they hold only while the neighbour's registers are clocked
+at that same time. Every input is assumed to be driven by a
+``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. The constraints are
+``constraints/func.sdc`` and ``constraints/shift.sdc``.
+
+Clocks
+======
+
+``clk`` (943 ps) and ``cfg_clk`` (5.0 ns) are asynchronous to each other.
+Insertion delay is counted from the clock pin of the block, after the
+driver that the constraints place at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - register clock pins, earliest, mean and latest (ps)
+     - SRAM clock pins, earliest to latest (ps)
+   * - ``clk``
+     - SS
+     - 296.6, 365.9, 445.1 (27,848 pins)
+     - 185.8 to 301.5 (21 pins)
+   * - ``clk``
+     - FF
+     - 175.7, 216.0, 266.2
+     - 118.2 to 179.8
+   * - ``cfg_clk``
+     - SS
+     - 64.0, 73.0, 81.3 (92 pins)
+     -
+   * - ``cfg_clk``
+     - FF
+     - 35.8, 42.1, 48.0
+     -
+
+With the ``BUFx4_ASAP7_75t_R`` driver of the constraints included, sign-off
+read a mean register arrival of 413.3 ps (SS), 302.7 ps (TT) and 241.1 ps
+(FF) on ``clk``, and 91.5, 65.3 and 51.2 ps on ``cfg_clk``. The port
+registers lie within 44.6 ps of the mean at SS, against 47.15 ps allowed. The
+SRAM clock pins are tapped ahead of the register tree on purpose, so they
+lead it.
+
+The top level must deliver ``clk`` to each copy early by the block's mean
+insertion delay, relative to the neighbours' registers. Expressed at the
+block's pins, it must then meet the arcs below, which the timing models hold.
+An input must arrive no later than its setup before the clock edge at the
+``clk`` pin and stay until its hold after it. A negative setup means that the
+input may arrive after the edge. Outputs give the clock-to-out delay at 5 fF.
+Each row is the worst port of its interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - SS setup (ps)
+     - SS hold (ps)
+     - SS clock-to-out, late (ps)
+     - FF setup (ps)
+     - FF hold (ps)
+     - FF clock-to-out, early (ps)
+   * - ingress
+     - 39.2 (``ing0_valid``)
+     - 308.2 (``ing0_desc[90]``)
+     - 762.1 (``ing1_ready``)
+     - 19.8 (``ing1_valid``)
+     - 189.4 (``ing0_desc[90]``)
+     - 324.3 (``ing0_ready``)
+   * - slot
+     - -131.6 (``slot2_credit``)
+     - 263.9 (``slot0_credit``)
+     - 574.2 (``slot0_data[126]``)
+     - -113.1 (``slot1_credit``)
+     - 175.5 (``slot0_credit``)
+     - 246.7 (``slot2_data[47]``)
+   * - count
+     -
+     -
+     - 678.1 (``cnt1_handle[6]``)
+     -
+     -
+     - 272.1 (``cnt0_handle[29]``)
+   * - register, on ``cfg_clk``
+     - 324.8 (``reg_req``)
+     - 30.6 (``reg_addr[8]``)
+     - 303.4 (``reg_rdata[18]``)
+     - 180.4 (``reg_req``)
+     - 24.2 (``reg_addr[14]``)
+     - 113.3 (``reg_ack``)
+   * - scan, func
+     - -94.2 (``scan_in[10]``)
+     - 309.7 (``scan_in[4]``)
+     - 647.7 (``scan_out[12]``)
+     - -39.3 (``scan_in[10]``)
+     - 189.1 (``scan_in[4]``)
+     - 246.1 (``scan_out[9]``)
+
+Timing models
+=============
+
+``wigton_pre_slow.lib`` (SS, 0.63 V, 100 C) serves setup and
+``wigton_pre_fast.lib`` (FF) serves hold. Both describe the func mode with
+``scan_en`` low. The tool's ``write_timing_model`` leaves out the derates and
+the port loads, and its arcs differed from the flat timing at the ports by 2
+to 87 ps, each time on the optimistic side (r10b). Each setup, hold and
+clock-to-out arc is therefore set from the flat timing at its port under the
+sign-off constraints, with extracted parasitics and the block's own derates
+(5% on cells and wires, 10% on SRAM arcs). The top level must not derate the
+model's arcs again. The slow model holds the late clock-to-out delays and the
+fast model the early ones. The ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk`` and ``cfg_clk`` give the earliest and
+latest clock pin from the table above, SRAMs included.
+
+Setup and hold arcs are scalars that hold for the slew of the assumed input
+driver. Clock-to-out tables are indexed by load and equal the flat delay
+at 5 fF. The arcs of ``rst_n`` and ``cfg_rst_n`` are the tool's own,
+because the constraints bound both resets as a delay rather than a register
+check. There is no model of the shift mode.
+
+``make handoff-compare`` holds the worst input and output of each interface
+to the models, corner by corner, each in its own OpenROAD session on the
+routed database and SPEF under ``constraints/func.sdc``. It fails where a
+model differs by more than 1 ps. On r10b every figure agreed within 0.001 ps,
+and a slow model with the clock-to-out tables of ``slot0_data[126]`` made 5%
+longer failed it by 28.7 ps (``make handoff-compare-selftest``).
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain. The top level needs no timing to either
+clock for the release. Inside the block each reset reaches its synchronizer
+within 943 ps of the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - while asserted
+   * - ``rst_n``
+     - 32 ``clk`` cycles (30.2 ns), both clocks running
+     - ``ing0_ready`` and ``ing1_ready`` fall at once, valid outputs are 0 from the fourth ``clk`` edge
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles (20 ns), both clocks running
+     - ``reg_ack`` is 0 from the fourth ``cfg_clk`` edge
+
+After a core reset no descriptor is accepted until the host sets the
+traffic-enable bit through the register port. The effect of each reset on
+traffic and on a register transfer in progress is given in the Wigton-PRE
+interface (Resets).
+
+Scan
+====
+
+``scan_en`` high selects shift. It must be held low in functional mode, where
+the models assume it, and the SRAMs keep chip and write enable off while it
+is high. The 16 chains were stitched at placement in run r10, which r10b
+keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+     - ``scan_out`` relative to ``scan_in``
+   * - 0, 2, 3, 8, 9
+     - ``clk``
+     - 1,857
+     - inverted
+   * - 1, 4 to 7, 10 to 14
+     - ``clk``
+     - 1,856
+     - true
+   * - 15
+     - ``cfg_clk``
+     - 88
+     - true
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 27,933
+flip-flops in all. Seven flip-flops stay out of them: the two of each reset
+synchronizer and the first stages of three handshake synchronizers. The
+listing, flip-flop by flip-flop, is ``build/wigton_pre/scan_chains.txt``
+after a flow run.
+
+Power
+=====
+
+VDD and VSS enter on M9 straps 1.6 um wide at a 10.8 um pitch over the core
+height (16 for VDD, 17 for VSS), and the top level connects to them on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static drop inside the block, VDD
+     - 2.41% (16.9 mV), at the session table
+   * - static drop inside the block, VSS
+     - 2.20% (15.4 mV), at the session table
+   * - block power, workload at TT
+     - 157.8 mW
+   * - macro power assumed for IR
+     - 3.5 mW for each ``fakeram_256x64``, 1 mW for the session table (71 mW)
+
+The drop is measured from the block's M9 pins with ideal supplies, against
+the specification's 3% of 0.70 V (21 mV) per rail. The top level's drop to
+the pins adds to it, so the grid of the pipe must keep its own share within
+the remaining 4.1 mV on VDD and 5.6 mV on VSS if the whole stays within 3%.
+
+Reserved tracks and keep-outs
+=============================
+
+The top level may route on the M7 tracks at 0.016 + 0.192 k um from the
+block's origin (934 tracks), over the whole height. The block has no metal in
+them, and the abstract leaves them open. All other M1 to M9 area is taken by
+the block, except a cut of one track pitch around each signal pin on M5 and
+M6. The pins are 0.32 um deep.
+
+Building the views
+==================
+
+The views are built from the flow's final database. ``HANDOFF_RESULTS``
+points them at another run's results folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - command
+   * - GDS, scan-inserted netlist, SPEF
+     - ``build/handoff/wigton_pre.gds``, ``.v``, ``.spef``
+     - ``make handoff``
+   * - constraints, func and shift
+     - ``build/handoff/wigton_pre.sdc``, ``wigton_pre_shift.sdc``
+     - ``make handoff``
+   * - abstract
+     - ``build/handoff/wigton_pre.lef``
+     - ``make handoff`` (``handoff/abstract.tcl``)
+   * - timing models, SS and FF
+     - ``build/handoff/wigton_pre_slow.lib``, ``wigton_pre_fast.lib``
+     - ``make handoff`` (``handoff/timing_model.tcl``)
+   * - committed abstract and models
+     - ``handoff/views/``
+     - ``make handoff-views``
+   * - pin order
+     - ``flow/pin_order.txt``
+     - committed
+   * - checks
+     - views complete and consistent, models against flat timing
+     - ``make handoff-check``, ``make handoff-compare``, each with its ``-selftest``
+
+What is not signed off
+======================
+
+- The block is not signed off. The sign-off run on r10b ended in SIGNOFF
+  FAIL, and one miss stands: 19 loads of one placement buffer's net reach
+  336 ps of slew against 320 ps.
+- Every path through an SRAM, and so every far-bank read stage, rests on the
+  typical-only SRAM timing views and is an estimate. Power and IR drop rest
+  on the assumed SRAM power and are estimates too.
+- The SRAMs are black boxes in DRC and LVS. The GDS was traced to the cells'
+  pins, with no device extraction, since the kit has no LVS deck. The DRC
+  deck ran on 130 of the 648 windows of the die.
+- The models cover the func mode only. Reset arcs are the tool's own, and the
+  setup and hold arcs hold for the assumed input driver.
+- The comparison of models and flat timing covers the worst port of each
+  interface at SS and FF, not every port.
