@@ -25,8 +25,10 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only coverage --out build/signoff_coverage
 
 # The project's own checks run beside the command's run, and neither stops
-# the other, so that every miss is listed with its figure.
+# the other, so that every miss is listed with its figure. The hand-off views
+# are built first, since sign-off holds the committed ones to them.
 signoff: final
+	$(MAKE) --no-print-directory handoff-built
 	@mkdir -p build/project; \
 	$(MAKE) --no-print-directory project-checks >build/project/checks.log 2>&1 & checks=$$!; \
 	status=0; \

@@ -169,10 +169,14 @@ $(HANDOFF_STAMPED)/%.lib: $(HANDOFF_OUT)/%.lib
 	@mkdir -p $(@D)
 	{ echo "/* $(HANDOFF_NOTE) */"; cat $<; } >$@
 
-.PHONY: handoff-views
-handoff-views: $(addprefix $(HANDOFF_STAMPED)/,$(HANDOFF_SMALL_VIEWS))
+# handoff-built makes only the stamped copies, which sign-off holds to the
+# committed ones; handoff-views renews the committed copies from them.
+.PHONY: handoff-built handoff-views
+handoff-built: $(addprefix $(HANDOFF_STAMPED)/,$(HANDOFF_SMALL_VIEWS))
+
+handoff-views: handoff-built
 	@mkdir -p $(HANDOFF_COMMITTED)
-	cp $^ $(HANDOFF_COMMITTED)/
+	cp $(addprefix $(HANDOFF_STAMPED)/,$(HANDOFF_SMALL_VIEWS)) $(HANDOFF_COMMITTED)/
 	@ls -l $(addprefix $(HANDOFF_COMMITTED)/,$(HANDOFF_SMALL_VIEWS))
 
 # checks

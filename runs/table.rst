@@ -7,7 +7,7 @@ corner in ``func`` with the sign-off SDC. Up to r5 it has ideal clocks and
 wires estimated from placement, and hold is the fast-corner figure. For r6
 and r7 it is the flow's own figure with the clock tree built (r7 at global
 routing, where its worst path is a scan path that sign-off does not time in
-``func``). For r8 to r10b it is the sign-off command's, with extracted
+``func``). For r8 to r12 it is the sign-off command's, with extracted
 parasitics, and hold is the worst over the corners. DRC counts the router's
 violations, then the rule classes that the sign-off deck found beyond a
 stock block's.
@@ -29,6 +29,7 @@ r9    r7 routed, recorded sign-off     GDS       -13.2       -51.4        -5.4  
 r10   frozen RTL, make signoff         GDS       +14.1       0            +4.2        0          0; 4  34,472 (56%)
 r10b  ECO extracts on its own          GDS       +14.1       0            +4.2        0          0; 0  34,472 (56%)
 r11   order queue + 5, contexts 7/8    synthesis n/a         n/a          n/a         n/a        n/a   14,628 at 8
+r12   order queue RTL, clean build     GDS       +20.7       0            +3.8        0          0; 0  34,806 (57%)
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
 Records: r1 (trial synthesis and the context count), r2 (sustained rate and
@@ -38,4 +39,5 @@ r6 (own SRAM clock tap), r7 (placement of the committed flow and the tap
 aim), r8 (first routed database and a trial sign-off run), r9 (the
 committed flow to GDS and the recorded sign-off run), r10 (the frozen RTL
 through make), r10b (the ECO stage that keeps the patch wires), r11 (the
-order queue depth and the context count).
+order queue depth and the context count), r12 (the order-queue RTL from a
+clean build through make signoff).

@@ -25,6 +25,19 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_32x46"
 
+# hand-off views, committed under handoff/views by make handoff-views
+[[rebuilt]]
+committed = "handoff/views/wigton_pre.lef"
+built = "build/handoff/views/wigton_pre.lef"
+
+[[rebuilt]]
+committed = "handoff/views/wigton_pre_slow.lib"
+built = "build/handoff/views/wigton_pre_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/views/wigton_pre_fast.lib"
+built = "build/handoff/views/wigton_pre_fast.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
