@@ -71,7 +71,8 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=reset_transfer +verilator+rand+reset+2",
       "+test=backlog",
-      "+test=drain"
+      "+test=drain",
+      "+test=urgent"
     ]
   },
   "spec": "doc/plan.rst",

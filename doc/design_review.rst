@@ -5,7 +5,11 @@ Design review
 The plan was reviewed from the requirements and the plan alone, in three
 passes: ordinary operation; limits, errors and mode changes; and the budgets.
 A second reading of the plan added the cases R1 to R5, and the bench found
-P1. Each row gives the
+P1. The two changes after the RTL freeze, the urgent lane priority and the
+order queue depth, were each read from the requirements, the specification
+and the change alone, with concrete cases worked cycle by cycle and in
+directed simulation, which gave A1, A2 and B1 to B3. The fix of A1 and A2
+had a reading of its own, which gave F1 and F2. Each row gives the
 failing case, its severity, the fix now in the specification, and the bench
 run (``test=NAME``) or flow run that covers it.
 
@@ -144,7 +148,42 @@ run (``test=NAME``) or flow run that covers it.
      - Two ordinary flip-flops after each synchronizer, so the logic sees assertion and release on clock edges.
      - ``test=resets``; timing run
    * - P1
-     - One group of one-node lists is read at 0.925 node per cycle, not one, because a one-node packet holds its order record for about 13 cycles and the queue holds 12.
+     - One group of one-node lists is read at 0.925 node per cycle, not one, because a one-node packet holds its order record for about 13 cycles from its start and the queue holds 12.
      - minor
-     - None yet. Two more records a walker would cost about 3,000 cells and bring the netlist to its size ceiling, so the specification states the lower rate.
-     - ``test=latency``
+     - The order queue holds ``CONTEXTS`` + 5 records, 13 at 8 contexts.
+     - ``test=latency``, which fails the old depth (160 nodes in 173 cycles)
+   * - A1
+     - Walkers 0 and 1 are urgent in turn, each fed eight-copy packets on lane 0. Walker 2's packet of ten lane 0 copies finishes 2,173 cycles after lane 0 is released (118 with the fix).
+     - serious
+     - While another walker has a copy waiting on the lane, urgent walkers take at most three grants in a row.
+     - ``test=urgent``, bound 200 cycles
+   * - A2
+     - Walker 0 is urgent and walker 1 holds a long list on lane 0. Every urgent grant moves the round robin pointer to walker 0, so walker 1 wins every free cycle and walker 2's packet finishes after 2,722 cycles (154 with the fix).
+     - serious
+     - Urgent grants come from an arbiter of their own, and the plain round robin pointer moves only on plain grants.
+     - ``test=urgent``, bound 200 cycles
+   * - F1
+     - Walkers 0 and 1 stay urgent, and walker 2 is urgent every other cycle, reading mirrored one-node lists at 0.5 node per cycle. When walker 2 is urgent no plain walker waits, so the run of urgent grants restarts and never reaches three. Walker 2's lane 0 copies still waited 3,040 cycles after the release.
+     - serious
+     - The run counts whenever a walker other than the one granted has a copy waiting.
+     - ``test=urgent``, third case, bound 100 cycles
+   * - F2
+     - The list of changes after freeze gave figures for the fix that the bench does not give (103 cycles where the bench gives 154).
+     - minor
+     - The figures are the bench's own.
+     - none (text)
+   * - B1
+     - The specification said a walker reading one-node lists keeps ``min(CONTEXTS/8, 1)`` nodes per cycle, but one group of mirrored one-node lists is read at 0.5, since the mirror copy takes an expansion cycle of its own.
+     - minor
+     - The rate is stated for lists without a mirror copy, and the mirrored case is listed with the slower cases.
+     - none (text)
+   * - B2
+     - This table still gave P1 no fix after the order queue change.
+     - minor
+     - P1 gives the fix and its test.
+     - none (text)
+   * - B3
+     - The bench cited sections of the specification that do not exist for the read rate and the context count.
+     - minor
+     - The comments cite Throughput and Walk contexts.
+     - none (text)

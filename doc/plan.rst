@@ -189,7 +189,8 @@ Each lane sends one replica per cycle while its credit is high.
 A one-node packet holds its record in the expander's order queue for about
 13 cycles, from its start to the end of its expansion. The order queue holds
 ``CONTEXTS`` + 5 records, 13 at ``CONTEXTS`` = 8, so that a walker reading
-one-node lists keeps ``min(CONTEXTS/8, 1)`` nodes per cycle. With
+one-node lists without a mirror copy keeps ``min(CONTEXTS/8, 1)`` nodes per
+cycle. With
 ``CONTEXTS`` + 4 records, one group of one-node lists was read at 0.925 node
 per cycle (run r10).
 
@@ -198,8 +199,14 @@ walk queue is full is served first on every lane where it has a copy,
 because ingress takes descriptors in arrival order and waits for that
 walker. With equal shares such a walker drained too slowly, the other
 walkers ran dry, and the lanes lost four cycles in 1500 on a random workload
-(run r8). Copies of one group stay in one walker's lane queues, so the
-orders above are kept.
+(run r8). Such urgent walkers share their grants round robin among
+themselves. While any walker other than the one granted has a copy waiting
+on the lane, urgent grants run at most three in a row, and the fourth goes
+to the plain round robin over all walkers with a copy, whose pointer moves
+only on its own grants. The plain round robin reaches every walker within
+four of its turns, so a copy at the head of a lane queue waits at most 15
+cycles while the lane's credit is high. Copies of one group stay in one walker's lane queues,
+so the orders above are kept.
 
 Four replicas per cycle are sustained when, over the window measured, all
 four lanes always have copies ready, for example packets of random groups with
@@ -209,6 +216,8 @@ cases run slower:
 * All copies on one lane: one replica per cycle.
 * Lists longer than ``NODE_DEPTH`` nodes pause at the head of the expander
   for a read loop every ``NODE_DEPTH`` nodes.
+* A mirror copy takes an expansion cycle of its own, so one group of
+  mirrored one-node lists is read at 0.5 node per cycle.
 * A single group, or a single packet, with a long list: one node per 8 cycles,
   so at most ``copies per node / 8`` replicas per cycle for that walker.
 * Two mirrored descriptors in one cycle: one is delayed a cycle, since the
@@ -733,4 +742,10 @@ bench figure or a review, and its own design review (doc/design_review.rst).
    * - The expander's order queue holds ``CONTEXTS`` + 5 records, not ``CONTEXTS`` + 4.
      - One group of one-node lists was read at 0.925 node per cycle (run r10, ``test=latency``), because a one-node packet holds its record for about 13 cycles.
      - 1.000 node per cycle at every walker, for one group and for four groups (run r11).
+   * - Urgent walkers take at most three grants in a row on a lane while another walker waits there, from an arbiter of their own.
+     - Review findings A1 and A2: with two walkers urgent in turn, or one urgent beside a backlog, a third walker's packet of ten lane 0 copies finished 2,173 and 2,722 cycles after the lane was released.
+     - 118 and 154 cycles (``test=urgent``, bound 200), against 2,173 and 2,722 without it; 4.000 replicas per cycle on seeds 1 to 20.
+   * - The run of urgent grants counts whenever a walker other than the one granted waits, not only a walker that is not urgent.
+     - Review finding F1: a walker urgent every other cycle beside two walkers that stay urgent was never passed over, so the run never reached three, and its lane 0 copies still waited 3,040 cycles after the release.
+     - 19 cycles in ``test=urgent``, third case (bound 100), against 239 without it (run r13).
 

@@ -49,27 +49,55 @@ module pre_slot_sched
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [WALKERS-1:0]            request;
     logic [WALKERS-1:0]            urgent_request;
+    logic [WALKERS-1:0]            urgent_grant;
+    logic [WALKERS-1:0]            plain_grant;
     logic [WALKERS-1:0]            grant;
+    logic                          use_urgent;
+    logic                          passed_over;
+    logic [1:0]                    urgent_run;
     logic                          load;
     replica_t [WALKERS-1:0]        granted;
     replica_t                      chosen;
 
     for (genvar w = 0; w < WALKERS; w++) begin : g_walker
       assign urgent_request[w] = lane_valid[w][l] & urgent[w];
-      assign request[w] = lane_valid[w][l] & (urgent[w] | ~|urgent_request);
+      assign request[w] = lane_valid[w][l];
       assign lane_pop[w][l] = grant[w];
       assign granted[w] = lane_replica[w][l] & {$bits(replica_t){grant[w]}};
     end
+
+    // urgent walkers take at most three grants in a row while another walker waits
+    assign use_urgent = (|urgent_request) & (urgent_run != 2'd3);
+    assign passed_over = use_urgent & (|(request & ~urgent_grant));
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        urgent_run <= '0;
+      else if (slot_credit_q[l])
+        urgent_run <= passed_over ? urgent_run + 2'd1 : 2'd0;
+    end
+
+    pre_arbiter #(
+      .WIDTH (WALKERS)
+    ) u_urgent (
+      .clk     (clk),
+      .reset   (reset),
+      .enable  (slot_credit_q[l] & use_urgent),
+      .request (urgent_request),
+      .grant   (urgent_grant)
+    );
 
     pre_arbiter #(
       .WIDTH (WALKERS)
     ) u_arbiter (
       .clk     (clk),
       .reset   (reset),
-      .enable  (slot_credit_q[l]),
+      .enable  (slot_credit_q[l] & ~use_urgent),
       .request (request),
-      .grant   (grant)
+      .grant   (plain_grant)
     );
+
+    assign grant = urgent_grant | plain_grant;
 
     always_comb begin
       chosen = '0;

@@ -178,6 +178,7 @@ module wigton_pre_tb;
       "reset_transfer": test_reset_transfer();
       "backlog": test_backlog();
       "drain": test_drain();
+      "urgent": test_urgent();
       default: begin
         $display("BENCH FAIL: no test named %s", test);
         $finish;
@@ -970,12 +971,11 @@ module wigton_pre_tb;
     finish_test();
   endtask
 
-  // Walker read rate (specification, Performance): a walker reads min(CONTEXTS/8, 1) node a
-  // cycle, since each context holds one read of 8 cycles. One group of one-node lists, and four
-  // groups of one-node lists sent in turn, are read by their one walker, one copy a node, so
-  // that the lane stays ahead of the walker. Over 160 packets the counts must leave within
-  // ceil(160 * 8 / CONTEXTS) cycles, else the run fails.
-  localparam int CONTEXTS = 8;  // the block's setting (specification, Flow control)
+  // A walker reads min(CONTEXTS/8, 1) node a cycle (specification, Throughput), since each
+  // context holds one read of 8 cycles. One group of one-node lists, and four groups sent in turn,
+  // are read by their one walker, one copy a node and no mirror copy, so that the lane stays ahead
+  // of the walker. Over 160 packets the counts must leave within ceil(160 * 8 / CONTEXTS) cycles.
+  localparam int CONTEXTS = 8;  // the block's setting (specification, Walk contexts)
 
   task automatic walker_read_rate();
     for (int walker = 0; walker < 4; walker++) begin
@@ -1017,6 +1017,139 @@ module wigton_pre_tb;
     if (last_count - first_count > bound)
       fail($sformatf("walker %0d, %0d group(s) of one-node lists: 160 nodes in %0d cycles, expected %0d at most (%0.3f node per cycle)",
                      walker, group_count, last_count - first_count, bound, rate));
+  endtask
+
+  // A walker with a full walk queue is served first on a lane, but takes at most three grants in
+  // a row there while another walker waits. Lane 0 is held low while the hot walkers fill their
+  // walk queues with packets of eight lane 0 copies. In the first case walkers 0 and 1 are both
+  // hot; in the second walker 0 is hot and walker 1 holds a list walked to the hop limit. Walker 2
+  // has one packet of ten nodes with one lane 0 copy each, which must finish within 200 cycles of
+  // the release.
+  task automatic test_urgent();
+    bit [11:0] hot[2];
+    bit [11:0] backlog_group;
+    bit [11:0] light_group;
+    bit [11:0] pointer;
+    max_cycles = 80000;
+    start_clean();
+
+    pointer = {8'h60, 4'h1};
+    set_node(pointer, make_node(12'h0, 1'b1, 16'h6001, 32'h1111_1111, 1'b1));
+    hot[0] = group_at(0, 'h60, 0);
+    hot[1] = group_at(1, 'h60, 0);
+    stage_group(hot[0], make_group_entry(pointer, 1'b1, 1'b0));
+    stage_group(hot[1], make_group_entry(pointer, 1'b1, 1'b0));
+
+    pointer = {8'h61, 4'h2};
+    set_node(pointer, make_node(pointer, 1'b0, 16'h6102, 32'h1111_1111, 1'b1));
+    backlog_group = group_at(1, 'h61, 1);
+    stage_group(backlog_group, make_group_entry(pointer, 1'b1, 1'b0));
+
+    for (int i = 0; i < 10; i++)
+      set_node({8'h62, 4'(i)}, make_node(i < 9 ? {8'h62, 4'(i + 1)} : 12'h0, i == 9, 16'h6200 + 16'(i), 32'h1, 1'b1));
+    light_group = group_at(2, 'h62, 2);
+    stage_group(light_group, make_group_entry({8'h62, 4'h0}, 1'b1, 1'b0));
+    flush_groups();
+    enable_traffic();
+
+    urgent_case(1'b1, hot, backlog_group, light_group);
+    urgent_case(1'b0, hot, backlog_group, light_group);
+    urgent_toggle_case();
+    finish_test();
+  endtask
+
+  // Walkers 0 and 1 hold lists of 64 nodes with eight lane 0 copies a node, so their walk queues
+  // stay full. Walker 2 takes one packet with five lane 0 copies and then a stream of mirrored
+  // one-node packets on lanes 1 and 2, which it starts every second cycle, so that it is urgent
+  // every other cycle. Each copy may wait 15 cycles at the head of its lane queue, so its five
+  // lane 0 copies must leave within 100 cycles of the lane's release.
+  task automatic urgent_toggle_case();
+    bit [11:0] long_group[2];
+    bit [11:0] single_group;
+    bit [11:0] stream_group;
+    bit [11:0] pointer;
+    desc_t desc;
+    desc_t single;
+    longint release_cycle;
+    packet item;
+    for (int i = 0; i < 64; i++)
+      set_node({8'(8'h70 + i / 16), 4'(i)}, make_node(i < 63 ? {8'(8'h70 + (i + 1) / 16), 4'(i + 1)} : 12'h0, i == 63,
+                                                       16'h7000 + 16'(i), 32'h1111_1111, 1'b1));
+    long_group[0] = group_at(0, 'h70, 1);
+    long_group[1] = group_at(1, 'h70, 1);
+    stage_group(long_group[0], make_group_entry({8'h70, 4'h0}, 1'b1, 1'b0));
+    stage_group(long_group[1], make_group_entry({8'h70, 4'h0}, 1'b1, 1'b0));
+    pointer = {8'h74, 4'h3};
+    set_node(pointer, make_node(12'h0, 1'b1, 16'h7403, 32'h0001_1111, 1'b1));
+    single_group = group_at(2, 'h74, 0);
+    stage_group(single_group, make_group_entry(pointer, 1'b1, 1'b0));
+    pointer = {8'h75, 4'h4};
+    set_node(pointer, make_node(12'h0, 1'b1, 16'h7504, 32'h2, 1'b1));
+    stream_group = group_at(2, 'h75, 0);
+    stage_group(stream_group, make_group_entry(pointer, 1'b1, 1'b0));
+    flush_groups();
+    set_session(5, make_session(1'b1, 5'd2, 14'd64, 16'h7505, 9'h005));
+
+    // the hop-limit walk of the second case must be done, or walker 1 holds a packet more
+    quiesce(40000);
+    lane_walkers[0].delete();
+    credit_mode[0] = CREDIT_LOW;
+    for (int i = 0; i < 24; i++) send(i % 2, make_desc(long_group[i % 2]));
+    wait_cycles(400);
+    single = make_desc(single_group);
+    send(0, single);
+    for (int i = 0; i < 3000; i++) begin
+      desc = make_desc(stream_group);
+      desc.mirror = 1'b1;
+      desc.session = 5'd5;
+      send(i % 2, desc);
+    end
+    wait_cycles(100);
+
+    release_cycle = cycle;
+    rotation_watch = 1'b1;
+    credit_mode[0] = CREDIT_HIGH;
+    wait_done(single.handle, 20000);
+    rotation_watch = 1'b0;
+    item = sb.by_handle[single.handle];
+    $display("FIGURE urgent_toggle_light_done_cycles %0d", item.last_copy_cycle - release_cycle);
+    if (item.last_copy_cycle - release_cycle > 100)
+      fail($sformatf("walker 2's five lane 0 copies finished %0d cycles after lane 0 was released, bound 100 (walker 2 urgent every other cycle)",
+                     item.last_copy_cycle - release_cycle));
+    wait_sent(20000);
+  endtask
+
+  task automatic urgent_case(bit pair, bit [11:0] hot[2], bit [11:0] backlog_group, bit [11:0] light_group);
+    desc_t light;
+    longint release_cycle;
+    packet item;
+    int served[4];
+    lane_walkers[0].delete();
+    credit_mode[0] = CREDIT_LOW;
+    if (!pair) send(1, make_desc(backlog_group));
+    light = make_desc(light_group);
+    send(1, light);
+    for (int i = 0; i < 300; i++) begin
+      if (pair) send(i % 2, make_desc(hot[i % 2]));
+      else send(0, make_desc(hot[0]));
+    end
+    wait_cycles(200);
+
+    release_cycle = cycle;
+    rotation_watch = 1'b1;
+    credit_mode[0] = CREDIT_HIGH;
+    wait_done(light.handle, 60000);
+    rotation_watch = 1'b0;
+    item = sb.by_handle[light.handle];
+    foreach (served[w]) served[w] = 0;
+    foreach (lane_walkers[0][i]) served[lane_walkers[0][i]]++;
+    if (pair) $display("FIGURE urgent_pair_light_done_cycles %0d", item.last_copy_cycle - release_cycle);
+    else $display("FIGURE urgent_backlog_light_done_cycles %0d", item.last_copy_cycle - release_cycle);
+    $display("lane 0 replicas after the release, walkers 0 to 3: %0d %0d %0d %0d", served[0], served[1], served[2], served[3]);
+    if (item.last_copy_cycle - release_cycle > 200)
+      fail($sformatf("walker 2's packet of ten lane 0 copies finished %0d cycles after lane 0 was released, bound 200 (%0s)",
+                     item.last_copy_cycle - release_cycle, pair ? "two hot walkers" : "one hot walker beside a backlog"));
+    wait_sent(20000);
   endtask
 
   // ordering within a packet, within a group and between ports
