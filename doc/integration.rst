@@ -8,11 +8,12 @@ at the edges, its supply pins on M9, and every third M7 track left free for
 routes of the top level. The block's floorplan is described in the Wigton-PRE
 floorplan note, its ports and registers in the Wigton-PRE interface.
 
-Figures come from run r10b, the routed database of run r10 after its ECO
-stage was fixed, unless a row names another run. The RTL of that database
-predates the order-queue change listed in the Wigton-PRE specification
-(Changes after freeze), so every view is to be rebuilt from the next full run
-with the commands at the end of this note.
+Figures come from run r12, the latest run from a clean build through
+sign-off, unless a row names another run. The committed abstract and models
+are r12's. The RTL has one later change, the bounded urgent lane priority
+(run r13, listed in the Wigton-PRE specification, Changes after freeze),
+which r12's netlist does not have. Every view is therefore to be rebuilt from
+the next full run with the commands at the end of this note.
 
 Outline and orientation
 =======================
@@ -80,7 +81,8 @@ Clocks
 
 ``clk`` (943 ps) and ``cfg_clk`` (5.0 ns) are asynchronous to each other.
 Insertion delay is counted from the clock pin of the block, after the
-driver that the constraints place at the pin.
+driver that the constraints place at the pin. The table is the latency part
+of r12's port comparison (``make handoff-compare``).
 
 .. list-table::
    :header-rows: 1
@@ -91,27 +93,31 @@ driver that the constraints place at the pin.
      - SRAM clock pins, earliest to latest (ps)
    * - ``clk``
      - SS
-     - 296.6, 365.9, 445.1 (27,848 pins)
-     - 185.8 to 301.5 (21 pins)
+     - 293.1, 358.6, 444.2 (28,416 pins)
+     - 194.9 to 283.2 (21 pins)
    * - ``clk``
      - FF
-     - 175.7, 216.0, 266.2
-     - 118.2 to 179.8
+     - 172.2, 213.0, 265.1
+     - 119.5 to 171.3
    * - ``cfg_clk``
      - SS
-     - 64.0, 73.0, 81.3 (92 pins)
+     - 67.3, 74.8, 84.8 (92 pins)
      -
    * - ``cfg_clk``
      - FF
-     - 35.8, 42.1, 48.0
+     - 37.4, 42.7, 49.5
      -
 
-With the ``BUFx4_ASAP7_75t_R`` driver of the constraints included, sign-off
-read a mean register arrival of 413.3 ps (SS), 302.7 ps (TT) and 241.1 ps
-(FF) on ``clk``, and 91.5, 65.3 and 51.2 ps on ``cfg_clk``. The port
-registers lie within 44.6 ps of the mean at SS, against 47.15 ps allowed. The
-SRAM clock pins are tapped ahead of the register tree on purpose, so they
-lead it.
+With the ``BUFx4_ASAP7_75t_R`` driver of the constraints included, r12's
+sign-off read a mean register arrival of 404.1 ps (SS), 296.6 ps (TT) and
+236.9 ps (FF) on ``clk``, and 97.3, 69.5 and 54.2 ps on ``cfg_clk``. The port
+registers of ``clk`` must lie within 47.15 ps of the mean. At SS one of the
+1,044 does not: ``g_expander[3].u_expander.g_context[2].u_nodes.g_entry[3].u_entry.q[44]``
+is clocked at 452.6 ps, 48.5 ps after the mean, behind its clock gate. At TT
+every port register is within 33.4 ps of the mean and at FF within 28.4 ps.
+The SRAM clock pins are tapped ahead of the register tree on purpose, so they
+lead it, by 48.6 ps at the least at the fast corner (r12,
+``make project-checks``, sram-tap).
 
 The top level must deliver ``clk`` to each copy early by the block's mean
 insertion delay, relative to the neighbours' registers. Expressed at the
@@ -119,7 +125,7 @@ block's pins, it must then meet the arcs below, which the timing models hold.
 An input must arrive no later than its setup before the clock edge at the
 ``clk`` pin and stay until its hold after it. A negative setup means that the
 input may arrive after the edge. Outputs give the clock-to-out delay at 5 fF.
-Each row is the worst port of its interface.
+Each row is the worst port of its interface in r12's port comparison.
 
 .. list-table::
    :header-rows: 1
@@ -132,40 +138,40 @@ Each row is the worst port of its interface.
      - FF hold (ps)
      - FF clock-to-out, early (ps)
    * - ingress
-     - 39.2 (``ing0_valid``)
-     - 308.2 (``ing0_desc[90]``)
-     - 762.1 (``ing1_ready``)
-     - 19.8 (``ing1_valid``)
-     - 189.4 (``ing0_desc[90]``)
-     - 324.3 (``ing0_ready``)
+     - 36.3 (``ing0_valid``)
+     - 326.3 (``ing0_desc[4]``)
+     - 760.7 (``ing1_ready``)
+     - 16.1 (``ing0_valid``)
+     - 198.3 (``ing0_desc[3]``)
+     - 327.9 (``ing0_ready``)
    * - slot
-     - -131.6 (``slot2_credit``)
-     - 263.9 (``slot0_credit``)
-     - 574.2 (``slot0_data[126]``)
-     - -113.1 (``slot1_credit``)
-     - 175.5 (``slot0_credit``)
-     - 246.7 (``slot2_data[47]``)
+     - -132.5 (``slot1_credit``)
+     - 286.6 (``slot2_credit``)
+     - 563.2 (``slot1_data[1]``)
+     - -106.3 (``slot1_credit``)
+     - 182.7 (``slot2_credit``)
+     - 236.0 (``slot2_data[40]``)
    * - count
      -
      -
-     - 678.1 (``cnt1_handle[6]``)
+     - 697.2 (``cnt1_handle[0]``)
      -
      -
-     - 272.1 (``cnt0_handle[29]``)
+     - 286.0 (``cnt0_valid``)
    * - register, on ``cfg_clk``
-     - 324.8 (``reg_req``)
-     - 30.6 (``reg_addr[8]``)
-     - 303.4 (``reg_rdata[18]``)
-     - 180.4 (``reg_req``)
-     - 24.2 (``reg_addr[14]``)
-     - 113.3 (``reg_ack``)
+     - 422.0 (``reg_req``)
+     - 32.5 (``reg_we``)
+     - 303.3 (``reg_rdata[13]``)
+     - 207.9 (``reg_req``)
+     - 26.0 (``reg_we``)
+     - 116.5 (``reg_rdata[6]``)
    * - scan, func
-     - -94.2 (``scan_in[10]``)
-     - 309.7 (``scan_in[4]``)
-     - 647.7 (``scan_out[12]``)
-     - -39.3 (``scan_in[10]``)
-     - 189.1 (``scan_in[4]``)
-     - 246.1 (``scan_out[9]``)
+     - -95.1 (``scan_in[10]``)
+     - 314.4 (``scan_in[0]``)
+     - 661.5 (``scan_out[4]``)
+     - -49.7 (``scan_in[4]``)
+     - 194.3 (``scan_in[5]``)
+     - 260.2 (``scan_out[9]``)
 
 Timing models
 =============
@@ -174,9 +180,9 @@ Timing models
 ``wigton_pre_fast.lib`` (FF) serves hold. Both describe the func mode with
 ``scan_en`` low. The tool's ``write_timing_model`` leaves out the derates and
 the port loads, and its arcs differed from the flat timing at the ports by 2
-to 87 ps, each time on the optimistic side (r10b). Each setup, hold and
-clock-to-out arc is therefore set from the flat timing at its port under the
-sign-off constraints, with extracted parasitics and the block's own derates
+to 87 ps, each time on the optimistic side (measured on r10b, not repeated on
+r12). Each setup, hold and clock-to-out arc is therefore set from the flat
+timing at its port under the sign-off constraints, with extracted parasitics and the block's own derates
 (5% on cells and wires, 10% on SRAM arcs). The top level must not derate the
 model's arcs again. The slow model holds the late clock-to-out delays and the
 fast model the early ones. The ``min_clock_tree_path`` and
@@ -192,9 +198,10 @@ check. There is no model of the shift mode.
 ``make handoff-compare`` holds the worst input and output of each interface
 to the models, corner by corner, each in its own OpenROAD session on the
 routed database and SPEF under ``constraints/func.sdc``. It fails where a
-model differs by more than 1 ps. On r10b every figure agreed within 0.001 ps,
-and a slow model with the clock-to-out tables of ``slot0_data[126]`` made 5%
-longer failed it by 28.7 ps (``make handoff-compare-selftest``).
+model differs by more than 1 ps. On r12 it passed, with every figure within
+0.001 ps of its model, and a slow model with the clock-to-out tables of
+``slot1_data[1]`` made 5% longer failed it by 28.2 ps
+(``make handoff-compare-selftest``).
 
 Resets
 ======
@@ -227,8 +234,8 @@ Scan
 
 ``scan_en`` high selects shift. It must be held low in functional mode, where
 the models assume it, and the SRAMs keep chip and write enable off while it
-is high. The 16 chains were stitched at placement in run r10, which r10b
-keeps.
+is high. The 16 chains were stitched at placement in run r12, and the
+lengths below were traced from r12's final database.
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +244,20 @@ keeps.
      - clock
      - flip-flops each
      - ``scan_out`` relative to ``scan_in``
-   * - 0, 2, 3, 8, 9
+   * - 0, 2 to 7, 10 to 14
      - ``clk``
-     - 1,857
-     - inverted
-   * - 1, 4 to 7, 10 to 14
-     - ``clk``
-     - 1,856
+     - 1,894
      - true
+   * - 1, 8, 9
+     - ``clk``
+     - 1,895
+     - inverted
    * - 15
      - ``cfg_clk``
      - 88
      - true
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 27,933
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 28,501
 flip-flops in all. Seven flip-flops stay out of them: the two of each reset
 synchronizer and the first stages of three handshake synchronizers. The
 listing, flip-flop by flip-flop, is ``build/wigton_pre/scan_chains.txt``
@@ -266,13 +273,13 @@ height (16 for VDD, 17 for VSS), and the top level connects to them on M9.
    :header-rows: 1
 
    * - figure
-     - value
+     - value, r12
    * - static drop inside the block, VDD
      - 2.41% (16.9 mV), at the session table
    * - static drop inside the block, VSS
      - 2.20% (15.4 mV), at the session table
    * - block power, workload at TT
-     - 157.8 mW
+     - 158.1 mW
    * - macro power assumed for IR
      - 3.5 mW for each ``fakeram_256x64``, 1 mW for the session table (71 mW)
 
@@ -286,9 +293,10 @@ Reserved tracks and keep-outs
 
 The top level may route on the M7 tracks at 0.016 + 0.192 k um from the
 block's origin (934 tracks), over the whole height. The block has no metal in
-them, and the abstract leaves them open. All other M1 to M9 area is taken by
-the block, except a cut of one track pitch around each signal pin on M5 and
-M6. The pins are 0.32 um deep.
+them, and the abstract leaves them open (checked by the abstract builder on
+r12's final database). All other M1 to M9 area is taken by the block, except
+a cut of one track pitch around each signal pin on M5 and M6. The pins are
+0.32 um deep.
 
 Building the views
 ==================
@@ -314,7 +322,7 @@ points them at another run's results folder.
    * - timing models, SS and FF
      - ``build/handoff/wigton_pre_slow.lib``, ``wigton_pre_fast.lib``
      - ``make handoff`` (``handoff/timing_model.tcl``)
-   * - committed abstract and models
+   * - committed abstract and models, r12's
      - ``handoff/views/``
      - ``make handoff-views``
    * - pin order
@@ -327,16 +335,22 @@ points them at another run's results folder.
 What is not signed off
 ======================
 
-- The block is not signed off. The sign-off run on r10b ended in SIGNOFF
-  FAIL, and one miss stands: 19 loads of one placement buffer's net reach
-  336 ps of slew against 320 ps.
+- The block is not signed off. The r12 sign-off run ended in SIGNOFF FAIL
+  on the ``clocks`` check alone, with both misses listed in
+  ``signoff/pending``. Ten clock pins of one gated leaf net reach 69.7 ps of
+  slew at TT against 60 ps, and one port register of ``clk`` is 48.5 ps from
+  the mean clock arrival at SS against 47.15 ps. Every other check passed.
+- r12's netlist does not have the bounded urgent lane priority (run r13),
+  which has been through the bench, synthesis and placement only. The views
+  are to be rebuilt from the next full run.
 - Every path through an SRAM, and so every far-bank read stage, rests on the
   typical-only SRAM timing views and is an estimate. Power and IR drop rest
   on the assumed SRAM power and are estimates too.
 - The SRAMs are black boxes in DRC and LVS. The GDS was traced to the cells'
-  pins, with no device extraction, since the kit has no LVS deck. The DRC
-  deck ran on 130 of the 648 windows of the die.
+  pins, with no device extraction, since the kit has no LVS deck. In r12 the
+  DRC deck ran on 130 of the 648 windows of the die.
 - The models cover the func mode only. Reset arcs are the tool's own, and the
   setup and hold arcs hold for the assumed input driver.
 - The comparison of models and flat timing covers the worst port of each
-  interface at SS and FF, not every port.
+  interface at SS and FF, not every port. The comparison of the tool's own
+  models with flat timing was last made on r10b.
