@@ -112,8 +112,6 @@ puts "eco: $electrical_swaps drivers swapped for slew or capacitance, [llength $
 foreach pin_name [lrange $pins 0 19] {
     puts "eco: still over a limit: $pin_name"
 }
-
-source $::env(PROJECT_ROOT)/flow/eco_clock.tcl
 global_route -end_incremental
 
 # Nothing may be added, removed, moved or changed in footprint.

@@ -25,7 +25,7 @@ FLOW_PLACE_INPUTS = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pdn_check.tcl $(FLOW_DIR)/s
 FLOW_CTS_INPUTS = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/cts_tap.tcl \
   $(FLOW_DIR)/sram_clock_tap.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_grt.tcl
-FLOW_ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl
+FLOW_ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_final.tcl
 
 # $(1) stage, $(2) stage it follows, $(3) inputs, $(4) database, $(5) commands
