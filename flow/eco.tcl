@@ -40,10 +40,12 @@ set_case_analysis 0 [get_ports scan_en]
 eco_report "before the ECO"
 
 set before {}
+set masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] \
         [$master getWidth] [$master getHeight] [$master getName]]
+    dict set masters [$inst getName] [list [$master getName]]
 }
 
 # A swap marks the cell's nets dirty for the global router, which stops on
@@ -141,6 +143,28 @@ foreach name [dict keys $before] {
 }
 if {[llength $faults] > 0} {
     error "eco: [llength $faults] cells changed beyond a threshold-voltage swap\n  [join [lrange $faults 0 19] "\n  "]"
+}
+
+# wires of the swapped cells
+# The incremental global route marks the nets of a swapped cell dirty and
+# drops their detailed wires at its end: four clock-cell swaps on run r12's
+# database left 8 nets open, which sign-off found as opens and nets without
+# parasitics. A swap therefore stops the stage until the swaps are applied
+# in a session without the router.
+set unwired {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [lindex [dict get $masters [$inst getName]] 0]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+            lappend unwired [$net getName]
+        }
+    }
+}
+if {[llength $unwired] > 0} {
+    error "eco: [llength [lsort -unique $unwired]] nets of swapped cells lost their wires\n  [join [lrange [lsort -unique $unwired] 0 19] "\n  "]"
 }
 puts "eco: $swapped cells swapped to a faster threshold voltage"
 

@@ -74,14 +74,12 @@ tree. The ten slow clock pins are the sinks of one leaf net of expander 2's
 port register sits behind its clock gate (ICGx1) and two BUFx12 at
 452.6 ps against the port registers' mean of 404.1 ps.
 
-A threshold-voltage step for clock cells was then written for the ECO stage
-(``flow/eco_clock.tcl``) and tried on r12's routed database, outside the
-flow. It swaps the late register's clock gate and its two buffers to SLVT,
-which put the register 34.7 ps from the mean (the flow's own measure, over
-418 port registers, against 43.2 ps), and the leaf driver, which took that
-net's slew only from 73.0 to 70.7 ps at SS. The wire of the leaf cluster,
-not its driver, sets that slew, so the fix belongs in the clock tree stage.
-Neither has been through sign-off.
+A threshold-voltage step for clock cells was then tried in the ECO stage
+on r12's routed database. It put the late register 34.7 ps from the mean
+(the flow's own measure over 418 port registers) and moved the slow leaf
+net only from 73.0 to 70.7 ps at SS, since the wire of the leaf cluster,
+not its driver, sets that slew. Sign-off then found the swapped cells' nets
+open (run r12b), and the step was taken out.
 
 The project's own checks (``build/project/checks.log``)::
 

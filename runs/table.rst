@@ -30,6 +30,7 @@ r10   frozen RTL, make signoff         GDS       +14.1       0            +4.2  
 r10b  ECO extracts on its own          GDS       +14.1       0            +4.2        0          0; 0  34,472 (56%)
 r11   order queue + 5, contexts 7/8    synthesis n/a         n/a          n/a         n/a        n/a   14,628 at 8
 r12   order queue RTL, clean build     GDS       +20.7       0            +3.8        0          0; 0  34,806 (57%)
+r12b  r12 with ECO clock-cell swaps    GDS       +20.7       n/a          -8.0        0          n/a   8 nets opened
 r13   bounded urgent lane priority     placement +4.7        0            n/a         n/a        n/a   14,662 at synthesis
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
@@ -41,5 +42,6 @@ aim), r8 (first routed database and a trial sign-off run), r9 (the
 committed flow to GDS and the recorded sign-off run), r10 (the frozen RTL
 through make), r10b (the ECO stage that keeps the patch wires), r11 (the
 order queue depth and the context count), r12 (the order-queue RTL from a
-clean build through make signoff), r13 (the bound on the urgent lane
+clean build through make signoff), r12b (clock-cell swaps in the ECO
+stage, which opened the swapped cells' nets), r13 (the bound on the urgent lane
 priority, to placement).

@@ -105,9 +105,11 @@ command judges it:
   threshold-voltage swap of the driver helps by 2 ps at most, so the leaf
   cluster's span has to be bounded in the clock tree stage. Not yet done.
 - Port register skew: one port register behind a clock gate is 48.5 ps
-  late against 47.2 ps. The ECO stage now swaps the cells of such clock
-  paths to SLVT (`flow/eco_clock.tcl`); on r12's routed database that put
-  it 34.7 ps from the mean, but it has not been through sign-off.
+  late against 47.2 ps. Swapping its clock path to SLVT in the ECO stage
+  put it 34.7 ps from the mean, but the ECO stage's incremental global
+  route dropped the wires of the swapped cells' nets (run r12b), so the
+  step was taken out. The ECO stage now stops when a swap loses wires, and
+  its swaps have to move to a session without the router.
 - No run of the current RTL has been through the clock tree, routing or
   sign-off.
 - The planned size, corrected after trial synthesis, is about 97,000
