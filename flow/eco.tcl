@@ -1,10 +1,11 @@
 # Timing ECO on the routed database, run through the flow's 'run' target
 # with RUN_SCRIPT (eco in flow/flow.mk).
 # Setup is repaired by threshold-voltage swaps alone. The ASAP7 R, L and SL
-# flavours of a cell share one footprint and one pin layout, so a swap
-# leaves every wire as routed and the database needs no new routing. An
-# earlier version split nets and inserted buffers here, and its incremental
-# detailed routing had not finished its first pass after an hour.
+# flavours of a cell share one footprint and one pin layout, so a swap needs
+# no new routing, but the incremental global route around the swaps drops
+# the swapped cells' wires (run r12b), so the stage stops on any swap that
+# does. An earlier version split nets and inserted buffers here, and its
+# incremental detailed routing had not finished its first pass after an hour.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
