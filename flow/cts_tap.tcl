@@ -27,6 +27,13 @@ if {$scan_enable_loads > 1} {
 }
 repair_design_helper
 
+# leaf nets of slow clock pins split, late port registers' clock paths
+# swapped to SLVT (flow/clock_fix.tcl); before the SRAM tap, which aims at
+# the registers' mean arrival
+estimate_parasitics -placement
+source $project/flow/clock_fix.tcl
+clock_fix::run
+
 source $project/flow/sram_clock_tap.tcl
 lassign [sram_tap::run] mean report
 puts [join $report \n]

@@ -3,13 +3,16 @@ FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD := $(FLOW_ROOT)/build/wigton_pre
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/wigton_pre/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
-FLOW_CORES ?= 4
+# Runs repeat exactly only at one thread count, so the count is fixed here
+# and is part of every stage's key: run r12 and later were made at 12.
+FLOW_CORES ?= 12
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_CORES)
 
 # stage inputs
-# A stage reruns only when the hash of its inputs differs from its stamp.
+# A stage reruns only when the hash of its inputs (their names within the
+# checkout, their contents and the thread count) differs from its stamp.
 # Each key also covers the stage before it, so a change runs every later
 # stage again.
 # Each stage's settings are in a file of their own (flow/config.mk), so a
@@ -23,7 +26,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/floorplan.tcl $(FLO
   $(FLOW_DIR)/post_pdn.tcl $(FLOW_DIR)/pdn_ends.tcl
 FLOW_PLACE_INPUTS = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pdn_check.tcl $(FLOW_DIR)/scan_stitch.tcl
 FLOW_CTS_INPUTS = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/cts_tap.tcl \
-  $(FLOW_DIR)/sram_clock_tap.tcl
+  $(FLOW_DIR)/sram_clock_tap.tcl $(FLOW_DIR)/clock_fix.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_grt.tcl
 FLOW_ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_final.tcl
@@ -34,7 +37,7 @@ define flow_stage
 	for file in $(3); do \
 	  [ -f "$$file" ] || { echo "$(1): missing input $$file"; exit 1; }; \
 	done; \
-	key=$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2)) /dev/null; echo "$(3) $(VERILOG_FILES) $(SDC_FILE)"; cat $(3); } \
+	key=$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2)) /dev/null; echo "$(subst $(FLOW_ROOT)/,,$(3) $(VERILOG_FILES) $(SDC_FILE)) cores $(FLOW_CORES)"; cat $(3); } \
 	  | sha256sum | cut -c1-32); \
 	if [ -f $(4) ] && [ "$$key" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(4)"; \
