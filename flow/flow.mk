@@ -28,7 +28,8 @@ FLOW_PLACE_INPUTS = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pdn_check.tcl $(FLOW_DIR)/s
 FLOW_CTS_INPUTS = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/cts_tap.tcl \
   $(FLOW_DIR)/sram_clock_tap.tcl $(FLOW_DIR)/clock_fix.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_grt.tcl
-FLOW_ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl
+FLOW_ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl \
+  $(FLOW_DIR)/clock_fix.tcl
 FLOW_FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_final.tcl
 
 # $(1) stage, $(2) stage it follows, $(3) inputs, $(4) database, $(5) commands
@@ -91,6 +92,7 @@ eco: route
 	  cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_route.odb && \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_5_eco_clock && \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.odb)
 
 # metal fill, final report with extraction, GDS
