@@ -71,12 +71,12 @@ run (``test=NAME``) or flow run that covers it.
      - An SRAM clock tap of up to 600 ps breaks E4 hold at the fast corner.
      - serious
      - Tap of about 30 to 150 ps at the fast corner, checked against E2 to E3 setup (slow) and E4 hold (fast).
-     - clock tree run, not yet made
+     - ``make project-checks`` (sram-tap) on each routed run from r10; sign-off ``slack``
    * - S11
      - E2 and E5 in the lower channel fill it to 70 to 80%.
      - serious
      - E2 and E5 sit in the central band at the channel mouths.
-     - placement run
+     - Not held: no fence places them. On r12's final database the E2 registers of quadrants 0 and 1 stand at y = 284 to 304 um, in the channels beyond the band (which ends at 265.68 um), and those of quadrants 2 and 3 mostly below it; most E5 registers of quadrants 0 and 1 are in the band, those of 2 and 3 below it. The fill that the finding feared did not stop routing (r12 routed clean), and the far bank's return path has +235.7 ps (r12, bank-path). Listed as open.
    * - S12
      - Bank conflicts cost about 9% of reads.
      - serious
