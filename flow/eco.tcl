@@ -1,10 +1,13 @@
 # Timing ECO on the routed database, run through the flow's 'run' target
 # with RUN_SCRIPT (eco in flow/flow.mk).
-# Setup is repaired by threshold-voltage swaps alone. The ASAP7 R, L and SL
-# flavours of a cell share one footprint and one pin layout, so a swap needs
-# no new routing, but the incremental global route around the swaps drops
-# the swapped cells' wires (run r12b), so the stage stops on any swap that
-# does. An earlier version split nets and inserted buffers here, and its
+# Setup, slew and capacitance are repaired by threshold-voltage swaps alone,
+# made by odb's swapMaster in a session without the router. The ASAP7 R, L
+# and SL flavours of a cell share one footprint and one pin layout, so a
+# swap needs no new routing. The resizer's own swaps ran inside an
+# incremental global route, which dropped the detailed wires of each
+# swapped cell's nets at its end (run r12b: 8 nets; run r14: 3 nets for one
+# swap), so the stage stops on any swapped cell whose nets have no wires.
+# An earlier version split nets and inserted buffers here, and its
 # incremental detailed routing had not finished its first pass after an hour.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -49,11 +52,78 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [list [$master getName]]
 }
 
-# A swap marks the cell's nets dirty for the global router, which stops on
-# signal 11 unless an incremental session is open. The global routes that
-# it redoes at the end are not written into any wire.
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
+# setup
+# Each round takes every endpoint under the margin and swaps, on its worst
+# path, the cell with the longest stage delay that is not SLVT yet to its
+# SLVT flavour; the timer then updates on the same parasitics.
+proc eco_faster {inst} {
+    set master_name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[RL]$} $master_name {_ASAP7_75t_SL} faster]} {
+        return 0
+    }
+    set master [[ord::get_db] findMaster $faster]
+    if {$master eq "NULL" || $master eq ""} {
+        return 0
+    }
+    puts "eco: [$inst getName] $master_name -> $faster"
+    $inst swapMaster $master
+    return 1
+}
+
+proc eco_setup_round {margin} {
+    set swapped 0
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    foreach path_end $ends {
+        set best ""
+        set best_delay -1.0
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "output" && $previous ne ""} {
+                set cell [get_cells -of_objects $pin]
+                set delay [expr {$arrival - $previous}]
+                if {![string match *_SL [get_property $cell ref_name]] && $delay > $best_delay} {
+                    set best $cell
+                    set best_delay $delay
+                }
+            }
+            set previous $arrival
+        }
+        if {$best ne ""} {
+            incr swapped [eco_faster [sta::sta_to_db_inst $best]]
+        }
+    }
+    return [list [llength $ends] $swapped]
+}
+
+proc eco_worst_hold {} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+set hold_before [eco_worst_hold]
+
+set setup_swaps 0
+for {set round 1} {$round <= 20} {incr round} {
+    lassign [eco_setup_round $setup_margin] ends swapped
+    puts "eco: setup round $round, $ends endpoints under the $setup_margin ps margin, $swapped cells swapped"
+    incr setup_swaps $swapped
+    if {$ends == 0 || $swapped == 0} {
+        break
+    }
+}
+puts "eco: $setup_swaps cells swapped for setup"
+report_worst_slack -max
+# A faster cell shortens the hold paths through it too: the swaps may not
+# take hold below zero.
+set hold_after [eco_worst_hold]
+puts "eco: worst hold [format %.2f $hold_before] ps before the setup swaps, [format %.2f $hold_after] ps after"
+if {$hold_after < 0 && $hold_after < $hold_before} {
+    error "eco: the setup swaps took hold to [format %.2f $hold_after] ps"
+}
 
 # slew and capacitance
 # Routed loads can pass the limits that repair held on estimates (run r10:
@@ -115,8 +185,6 @@ puts "eco: $electrical_swaps drivers swapped for slew or capacitance, [llength $
 foreach pin_name [lrange $pins 0 19] {
     puts "eco: still over a limit: $pin_name"
 }
-global_route -end_incremental
-
 # Nothing may be added, removed, moved or changed in footprint.
 set swapped 0
 set faults {}
@@ -147,11 +215,11 @@ if {[llength $faults] > 0} {
 }
 
 # wires of the swapped cells
-# The incremental global route marks the nets of a swapped cell dirty and
+# An incremental global route marks the nets of a swapped cell dirty and
 # drops their detailed wires at its end: four clock-cell swaps on run r12's
 # database left 8 nets open, which sign-off found as opens and nets without
-# parasitics. A swap therefore stops the stage until the swaps are applied
-# in a session without the router.
+# parasitics, and one setup swap on run r14's left 3. No global route is
+# opened here any more, and the stage still stops on any such net.
 set unwired {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq [lindex [dict get $masters [$inst getName]] 0]} {

@@ -40,6 +40,80 @@ foreach inst $cells {
     incr swaps [clock_fix::swap $inst SL]
 }
 
+# Second round: a register still late after its own branch is faster gets
+# the cells further up its clock path swapped too, past its clock gate, as
+# long as a cell clocks at most max_shared register and SRAM pins, so that
+# the change stays local. On run r14 the tree had put three delay buffers
+# and a leaf buffer ahead of one walker register's clock gate, and swapping
+# the gate and its branch left that register +56.9 ps after the mean.
+set max_shared 256
+
+# register and SRAM clock pins below a clock cell
+proc eco_clock_sinks {inst} {
+    global eco_clock_count
+    set name [$inst getName]
+    if {[info exists eco_clock_count($name)]} {
+        return $eco_clock_count($name)
+    }
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [$load isOutputSignal]} { continue }
+            set load_inst [$load getInst]
+            set master [[$load_inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB|ICG|CKINV)} $master]} {
+                incr count [eco_clock_sinks $load_inst]
+            } elseif {[regexp {^(DFF|SDF|fakeram)} $master]} {
+                incr count
+            }
+        }
+    }
+    set eco_clock_count($name) $count
+    return $count
+}
+
+# odb cells from a register's clock pin up its clock path, through clock
+# gates, while each clocks at most max_shared pins
+proc eco_clock_upstream {name max_shared} {
+    set cells {}
+    set pin [get_pins $name]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {$driver eq ""} { break }
+        set cell [get_cells -of_objects $driver]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[eco_clock_sinks $inst] > $max_shared} { break }
+        lappend cells $inst
+        if {[string match "ICG*" [get_property $cell ref_name]]} {
+            set pin [get_pins -of_objects $cell -filter "name==CLK"]
+        } else {
+            set pin [get_pins -quiet -of_objects $cell -filter "direction==input"]
+        }
+        if {[llength $pin] != 1} { break }
+    }
+    return $cells
+}
+
+lassign [clock_fix::port_spread $registers] mean rows
+set more {}
+foreach row $rows {
+    if {[lindex $row 0] > $clock_fix::skew_aim} {
+        puts "eco_clock: still late [format %+.1f [lindex $row 0]] [lindex $row 1]"
+        set more [concat $more [eco_clock_upstream [lindex $row 1] $max_shared]]
+    }
+}
+foreach inst [lsort -unique $more] {
+    puts "eco_clock: [$inst getName] clocks [eco_clock_sinks $inst] pins"
+    if {[clock_fix::swap $inst SL]} {
+        incr swaps
+        lappend cells $inst
+    }
+}
+set cells [lsort -unique $cells]
+
 # every net of a swapped cell keeps its wires
 set unwired {}
 foreach inst $cells {
@@ -56,8 +130,20 @@ if {[llength $unwired] > 0} {
 
 lassign [clock_fix::port_spread $registers] mean rows
 puts "eco_clock: $swaps clock cells swapped; port registers now [format %.1f [lindex $rows 0 0]] to [format %+.1f [lindex $rows end 0]] ps from the mean"
+foreach row [lrange $rows end-2 end] {
+    puts "eco_clock:   [format %+.1f [lindex $row 0]] [lindex $row 1]"
+}
 report_worst_slack -max
 report_worst_slack -min
+# An earlier clock on a branch shortens the hold paths that start there:
+# the swaps may not take hold below zero.
+set hold_after 1e9
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set hold_after [expr {min($hold_after, [get_property $path_end slack])}]
+}
+if {$hold_after < 0} {
+    error "eco_clock: the swaps took hold to [format %.2f $hold_after] ps"
+}
 if {$swaps > 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 }

@@ -85,6 +85,21 @@ Debian package `rumur`.
 The test command is `make ci`, which `.ci/run` calls. `build/` is a scratch
 folder and may be a link to a cache.
 
+## Flow
+
+`make final` runs OpenROAD-flow-scripts stage by stage with the project's
+settings and hooks (`flow/config.mk` and one settings file a stage):
+
+| stage | project files | what they add |
+| --- | --- | --- |
+| synthesis | `flow/synth.mk` | flat netlist, no stock adder map, LVT first with RVT and SLVT, no flip-flop without a scan twin; the clock gates (ICGx1) are instanced in the RTL |
+| floorplan | `flow/floorplan.mk`, `floorplan.tcl`, `macros.tcl`, `pins.tcl`, `pin_order.txt`, `m7_reserve.tcl`, `tapcell.tcl`, `pdn.tcl`, `post_pdn.tcl`, `pdn_ends.tcl`, `pdn_check.tcl`, `scan_swap.tcl` | the outline, the 21 macros by name, the pins in order, the reserved M7 tracks, the grid up to M9, scan flip-flops |
+| placement | `flow/place.mk`, `scan_stitch.tcl` | 16 scan chains stitched by location, 20% slew and capacitance margins, a fanout limit of 24 |
+| clock tree | `flow/cts.mk`, `pre_cts.tcl`, `cts_tap.tcl`, `clock_fix.tcl`, `sram_clock_tap.tcl` | the register tree with the SRAMs parked; slow leaf nets split and late port registers' clock paths sped up; the SRAMs tapped 30 to 150 ps ahead of the registers; repair at both corners with the sign-off SDC read again |
+| route | `flow/route.mk`, `pre_grt.tcl` | layer adjustments off M2 and M3, repair at global route, detailed route |
+| ECO | `flow/eco_extract.tcl`, `eco.tcl`, `eco_clock.tcl` | extraction in a session of its own; threshold-voltage swaps for setup, slew and capacitance; swaps of a late port register's clock path in a session without the router |
+| final | `flow/pre_final.tcl` | fill, the final report, GDS |
+
 ## Status
 
 The RTL and outline were frozen after run r9. Three changes followed, each
