@@ -8,12 +8,12 @@ Wigton-PRE floorplan
 
 The block is a 1:2 rectangle, 179.28 x 354.24 um, with the sixteen node banks
 in four quadrants around a central logic band (picture: the floorplan
-database of run r12, macros dark, signal pins red, drawn by ``make
+database of run r14, macros dark, signal pins red, drawn by ``make
 picture``). Descriptors enter on the west edge and replicas leave on the east
 edge, and the band follows that order: ingress with the group and session
 tables, then the walkers and the crossbar hub, then the expanders and the
 slot scheduler. Outline, pin edges and reserved M7 tracks are fixed. Figures
-are from run r12.
+are from run r14.
 
 **Outline.** Trial synthesis gave 14,300 um2 of cells; with about 2,400 um2
 for scan and 14,113 um2 of macros, 50% utilization asks for about
@@ -21,7 +21,7 @@ for scan and 14,113 um2 of macros, 50% utilization asks for about
 of 2.16 um (the common multiple of the 0.27 um rows and the 0.048 um M4
 pitch, so macros on that grid have their pins on M4 tracks); the die adds
 2.16 um a side. Utilization: 50.9% at floorplan (``make project-checks``,
-floorplan), 56.9% routed (sign-off ``placement``).
+floorplan), 57.0% routed (sign-off ``placement``).
 
 **Macros.** Each bank (``fakeram_256x64``, 16.72 x 42.0 um, pins west) faces
 its pair partner across a 10 um channel (even bank MY, odd bank R0) that
@@ -52,7 +52,7 @@ south  M5     x 47.61 to 131.65         119   scan, resets, ``cfg_clk``, registe
 **Reserved M7 tracks.** Every third M7 track from the die origin (934 of
 2,801 at 0.064 um) carries an obstruction half a wire wide over the die
 height (``flow/m7_reserve.tcl``); no block metal, straps and vias included,
-lies in one. The abstract builder found all 934 free on run r12's database
+lies in one. The abstract builder found all 934 free on run r14's database
 and left them open in the LEF.
 
 **Power grid.** ``flow/pdn.tcl``: M1/M2 rails on the rows; M5 straps of
@@ -61,16 +61,16 @@ every 84 tracks, beside a reserved one; M8 and M9 straps of 1.6 um at
 10.8 um, with the pins on M9. The SRAMs' M4 supply stripes are reached from
 M5 (the 6.08 um session table has M5 straps of its own). Static drop, sign-off
 ``ir`` from the M9 pins with the specification's SRAM power (3.5 mW a bank,
-1 mW the session table), so an estimate: VDD 2.41% (16.9 mV), VSS 2.20% (15.4 mV), against 3%
+1 mW the session table), so an estimate: VDD 2.40% (16.8 mV), VSS 2.19% (15.3 mV), against 3%
 of 0.70 V, worst at the session table.
 
 **Far-bank figures.** The farthest bank from the hub is bank 10 (outer SW
 pair, at 2.16, 2.16).
 
 - Farthest-bank node read, as the testbench measures it: 7 cycles
-  (run r12, sign-off bench on the RTL, ``test=latency``). It rests on no
+  (run r14, sign-off bench on the RTL, ``test=latency``). It rests on no
   timing view.
-- Worst slack on bank 10's return path, E4 to E7, in flat timing: +235.7 ps, at E5 to E6
-  (run r12, ``make project-bank-path``, SS, extracted parasitics). The stages
+- Worst slack on bank 10's return path, E4 to E7, in flat timing: +214.1 ps, at E5 to E6
+  (run r14, ``make project-bank-path``, SS, extracted parasitics). The stages
   after the SRAM read are timed on cells alone; the read stage before them
   (E3 to E4) rests on the typical-only SRAM views and is an estimate.

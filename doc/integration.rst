@@ -8,12 +8,10 @@ at the edges, its supply pins on M9, and every third M7 track left free for
 routes of the top level. The block's floorplan is described in the Wigton-PRE
 floorplan note, its ports and registers in the Wigton-PRE interface.
 
-Figures come from run r12, the latest run from a clean build through
-sign-off, unless a row names another run. The committed abstract and models
-are r12's. The RTL has one later change, the bounded urgent lane priority
-(run r13, listed in the Wigton-PRE specification, Changes after freeze),
-which r12's netlist does not have. Every view is therefore to be rebuilt from
-the next full run with the commands at the end of this note.
+Figures come from run r14, the latest run from a clean build through
+sign-off, unless a row names another run. Its netlist has the bounded urgent
+lane priority (run r13, listed in the Wigton-PRE specification, Changes after
+freeze), and the committed abstract and models are r14's.
 
 Outline and orientation
 =======================
@@ -82,7 +80,7 @@ Clocks
 ``clk`` (943 ps) and ``cfg_clk`` (5.0 ns) are asynchronous to each other.
 Insertion delay is counted from the clock pin of the block, after the
 driver that the constraints place at the pin. The table is the latency part
-of r12's port comparison (``make handoff-compare``).
+of r14's port comparison (``make handoff-compare``).
 
 .. list-table::
    :header-rows: 1
@@ -93,30 +91,30 @@ of r12's port comparison (``make handoff-compare``).
      - SRAM clock pins, earliest to latest (ps)
    * - ``clk``
      - SS
-     - 293.1, 358.6, 444.2 (28,416 pins)
-     - 194.9 to 283.2 (21 pins)
+     - 292.0, 366.7, 466.7 (28,432 pins)
+     - 155.4 to 290.8 (21 pins)
    * - ``clk``
      - FF
-     - 172.2, 213.0, 265.1
-     - 119.5 to 171.3
+     - 171.9, 219.9, 274.0
+     - 98.6 to 177.6
    * - ``cfg_clk``
      - SS
-     - 67.3, 74.8, 84.8 (92 pins)
+     - 66.5, 75.2, 84.5 (92 pins)
      -
    * - ``cfg_clk``
      - FF
-     - 37.4, 42.7, 49.5
+     - 38.5, 44.3, 50.3
      -
 
-With the ``BUFx4_ASAP7_75t_R`` driver of the constraints included, r12's
-sign-off read a mean register arrival of 404.1 ps (SS), 296.6 ps (TT) and
-236.9 ps (FF) on ``clk``, and 97.3, 69.5 and 54.2 ps on ``cfg_clk``. The port
-registers of ``clk`` must lie within 47.15 ps of the mean. At SS one of the
-1,044 does not: ``g_expander[3].u_expander.g_context[2].u_nodes.g_entry[3].u_entry.q[44]``
-is clocked at 452.6 ps, 48.5 ps after the mean, behind its clock gate. At TT
-every port register is within 33.4 ps of the mean and at FF within 28.4 ps.
+With the ``BUFx4_ASAP7_75t_R`` driver of the constraints included, r14's
+sign-off read a mean register arrival of 414.3 ps (SS), 305.9 ps (TT) and
+245.6 ps (FF) on ``clk``, and 94.4, 67.8 and 53.8 ps on ``cfg_clk``. The port
+registers of ``clk`` must lie within 47.15 ps of the mean, and all 1,044 do
+at every corner. The farthest is ``g_quad[3].u_quad.e2_reg_wdata[4]``, which
+is clocked 45.0 ps ahead of the mean at SS (369.3 ps), 34.6 ps ahead at TT
+and 29.1 ps ahead at FF.
 The SRAM clock pins are tapped ahead of the register tree on purpose, so they
-lead it, by 48.6 ps at the least at the fast corner (r12,
+lead it, by 47.1 ps at the least at the fast corner (r14,
 ``make project-checks``, sram-tap).
 
 The top level must deliver ``clk`` to each copy early by the block's mean
@@ -125,7 +123,7 @@ block's pins, it must then meet the arcs below, which the timing models hold.
 An input must arrive no later than its setup before the clock edge at the
 ``clk`` pin and stay until its hold after it. A negative setup means that the
 input may arrive after the edge. Outputs give the clock-to-out delay at 5 fF.
-Each row is the worst port of its interface in r12's port comparison.
+Each row is the worst port of its interface in r14's port comparison.
 
 .. list-table::
    :header-rows: 1
@@ -138,40 +136,45 @@ Each row is the worst port of its interface in r12's port comparison.
      - FF hold (ps)
      - FF clock-to-out, early (ps)
    * - ingress
-     - 36.3 (``ing0_valid``)
-     - 326.3 (``ing0_desc[4]``)
-     - 760.7 (``ing1_ready``)
-     - 16.1 (``ing0_valid``)
-     - 198.3 (``ing0_desc[3]``)
-     - 327.9 (``ing0_ready``)
+     - 26.1 (``ing0_valid``)
+     - 322.2 (``ing1_desc[7]``)
+     - 664.5 (``ing1_ready``)
+     - 11.4 (``ing0_valid``)
+     - 193.9 (``ing1_desc[10]``)
+     - 321.2 (``ing1_ready``)
    * - slot
-     - -132.5 (``slot1_credit``)
-     - 286.6 (``slot2_credit``)
-     - 563.2 (``slot1_data[1]``)
-     - -106.3 (``slot1_credit``)
-     - 182.7 (``slot2_credit``)
-     - 236.0 (``slot2_data[40]``)
+     - -129.8 (``slot0_credit``)
+     - 292.8 (``slot1_credit``)
+     - 572.0 (``slot0_data[124]``)
+     - -103.6 (``slot0_credit``)
+     - 183.8 (``slot1_credit``)
+     - 241.1 (``slot0_valid``)
    * - count
      -
      -
-     - 697.2 (``cnt1_handle[0]``)
+     - 727.2 (``cnt0_handle[0]``)
      -
      -
-     - 286.0 (``cnt0_valid``)
+     - 292.0 (``cnt1_valid``)
    * - register, on ``cfg_clk``
-     - 422.0 (``reg_req``)
-     - 32.5 (``reg_we``)
-     - 303.3 (``reg_rdata[13]``)
-     - 207.9 (``reg_req``)
-     - 26.0 (``reg_we``)
-     - 116.5 (``reg_rdata[6]``)
+     - 363.0 (``reg_req``)
+     - 33.2 (``reg_addr[5]``)
+     - 300.9 (``reg_rdata[24]``)
+     - 176.8 (``reg_req``)
+     - 28.1 (``reg_addr[5]``)
+     - 113.7 (``reg_ack``)
    * - scan, func
-     - -95.1 (``scan_in[10]``)
-     - 314.4 (``scan_in[0]``)
-     - 661.5 (``scan_out[4]``)
-     - -49.7 (``scan_in[4]``)
-     - 194.3 (``scan_in[5]``)
-     - 260.2 (``scan_out[9]``)
+     - -69.0 (``scan_in[10]``)
+     - 324.2 (``scan_in[11]``)
+     - 642.5 (``scan_out[12]``)
+     - -23.8 (``scan_in[10]``)
+     - 187.1 (``scan_in[5]``)
+     - 246.5 (``scan_out[9]``)
+
+The block's worst hold slack at r14's sign-off is 1.4 ps (TT), which leaves
+little margin. Hold across the block boundary should therefore be confirmed
+in flat timing of the pipe with the block's netlist and SPEF, not on the fast
+model alone.
 
 Timing models
 =============
@@ -181,7 +184,7 @@ Timing models
 ``scan_en`` low. The tool's ``write_timing_model`` leaves out the derates and
 the port loads, and its arcs differed from the flat timing at the ports by 2
 to 87 ps, each time on the optimistic side (measured on r10b, not repeated on
-r12). Each setup, hold and clock-to-out arc is therefore set from the flat
+r14). Each setup, hold and clock-to-out arc is therefore set from the flat
 timing at its port under the sign-off constraints, with extracted parasitics and the block's own derates
 (5% on cells and wires, 10% on SRAM arcs). The top level must not derate the
 model's arcs again. The slow model holds the late clock-to-out delays and the
@@ -198,9 +201,9 @@ check. There is no model of the shift mode.
 ``make handoff-compare`` holds the worst input and output of each interface
 to the models, corner by corner, each in its own OpenROAD session on the
 routed database and SPEF under ``constraints/func.sdc``. It fails where a
-model differs by more than 1 ps. On r12 it passed, with every figure within
+model differs by more than 1 ps. On r14 it passed, with every figure within
 0.001 ps of its model, and a slow model with the clock-to-out tables of
-``slot1_data[1]`` made 5% longer failed it by 28.2 ps
+``slot0_data[124]`` made 5% longer failed it by 28.6 ps
 (``make handoff-compare-selftest``).
 
 Resets
@@ -234,8 +237,8 @@ Scan
 
 ``scan_en`` high selects shift. It must be held low in functional mode, where
 the models assume it, and the SRAMs keep chip and write enable off while it
-is high. The 16 chains were stitched at placement in run r12, and the
-lengths below were traced from r12's final database.
+is high. The 16 chains were stitched at placement in run r14, and the
+lengths below were traced from r14's final database.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +247,11 @@ lengths below were traced from r12's final database.
      - clock
      - flip-flops each
      - ``scan_out`` relative to ``scan_in``
-   * - 0, 2 to 7, 10 to 14
+   * - 0, 1, 8, 9
      - ``clk``
-     - 1,894
+     - 1,896
      - true
-   * - 1, 8, 9
+   * - 2 to 7, 10 to 14
      - ``clk``
      - 1,895
      - inverted
@@ -257,7 +260,7 @@ lengths below were traced from r12's final database.
      - 88
      - true
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 28,501
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 28,517
 flip-flops in all. Seven flip-flops stay out of them: the two of each reset
 synchronizer and the first stages of three handshake synchronizers. The
 listing, flip-flop by flip-flop, is ``build/wigton_pre/scan_chains.txt``
@@ -273,11 +276,11 @@ height (16 for VDD, 17 for VSS), and the top level connects to them on M9.
    :header-rows: 1
 
    * - figure
-     - value, r12
+     - value, r14
    * - static drop inside the block, VDD
-     - 2.41% (16.9 mV), at the session table
+     - 2.40% (16.8 mV), at the session table
    * - static drop inside the block, VSS
-     - 2.20% (15.4 mV), at the session table
+     - 2.19% (15.3 mV), at the session table
    * - block power, workload at TT
      - 158.1 mW
    * - macro power assumed for IR
@@ -286,7 +289,7 @@ height (16 for VDD, 17 for VSS), and the top level connects to them on M9.
 The drop is measured from the block's M9 pins with ideal supplies, against
 the specification's 3% of 0.70 V (21 mV) per rail. The top level's drop to
 the pins adds to it, so the grid of the pipe must keep its own share within
-the remaining 4.1 mV on VDD and 5.6 mV on VSS if the whole stays within 3%.
+the remaining 4.2 mV on VDD and 5.7 mV on VSS if the whole stays within 3%.
 
 Reserved tracks and keep-outs
 =============================
@@ -294,7 +297,7 @@ Reserved tracks and keep-outs
 The top level may route on the M7 tracks at 0.016 + 0.192 k um from the
 block's origin (934 tracks), over the whole height. The block has no metal in
 them, and the abstract leaves them open (checked by the abstract builder on
-r12's final database). All other M1 to M9 area is taken by the block, except
+r14's final database). All other M1 to M9 area is taken by the block, except
 a cut of one track pitch around each signal pin on M5 and M6. The pins are
 0.32 um deep.
 
@@ -322,7 +325,7 @@ points them at another run's results folder.
    * - timing models, SS and FF
      - ``build/handoff/wigton_pre_slow.lib``, ``wigton_pre_fast.lib``
      - ``make handoff`` (``handoff/timing_model.tcl``)
-   * - committed abstract and models, r12's
+   * - committed abstract and models, r14's
      - ``handoff/views/``
      - ``make handoff-views``
    * - pin order
@@ -335,22 +338,24 @@ points them at another run's results folder.
 What is not signed off
 ======================
 
-- The block is not signed off. The r12 sign-off run ended in SIGNOFF FAIL
-  on the ``clocks`` check alone, with both misses listed in
-  ``signoff/pending``. Ten clock pins of one gated leaf net reach 69.7 ps of
-  slew at TT against 60 ps, and one port register of ``clk`` is 48.5 ps from
-  the mean clock arrival at SS against 47.15 ps. Every other check passed.
-- r12's netlist does not have the bounded urgent lane priority (run r13),
-  which has been through the bench, synthesis and placement only. The views
-  are to be rebuilt from the next full run.
+The block is signed off: run r14's ``make signoff`` ended in SIGNOFF PASS.
+What follows rests on an estimate or lies outside what sign-off judged.
+
 - Every path through an SRAM, and so every far-bank read stage, rests on the
   typical-only SRAM timing views and is an estimate. Power and IR drop rest
   on the assumed SRAM power and are estimates too.
 - The SRAMs are black boxes in DRC and LVS. The GDS was traced to the cells'
-  pins, with no device extraction, since the kit has no LVS deck. In r12 the
+  pins, with no device extraction, since the kit has no LVS deck. In r14 the
   DRC deck ran on 130 of the 648 windows of the die.
+- Hold inside the block has 1.4 ps of margin (TT). The session that writes
+  the fast model, on the flow's own SPEF and with no input drivers, read
+  -2.0 ps inside the block, so internal hold depends on the transition of
+  ``clk`` at the pin. The top level should time hold flat, with the block's
+  netlist and SPEF and its own clock driver.
 - The models cover the func mode only. Reset arcs are the tool's own, and the
   setup and hold arcs hold for the assumed input driver.
 - The comparison of models and flat timing covers the worst port of each
   interface at SS and FF, not every port. The comparison of the tool's own
   models with flat timing was last made on r10b.
+- Release 1.0 has not been made, so these views are r14's and not yet a
+  release's.

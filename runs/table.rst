@@ -7,7 +7,7 @@ corner in ``func`` with the sign-off SDC. Up to r5 it has ideal clocks and
 wires estimated from placement, and hold is the fast-corner figure. For r6
 and r7 it is the flow's own figure with the clock tree built (r7 at global
 routing, where its worst path is a scan path that sign-off does not time in
-``func``). For r8 to r12 it is the sign-off command's, with extracted
+``func``). For r8 to r14 it is the sign-off command's, with extracted
 parasitics, and hold is the worst over the corners. DRC counts the router's
 violations, then the rule classes that the sign-off deck found beyond a
 stock block's.
@@ -32,6 +32,7 @@ r11   order queue + 5, contexts 7/8    synthesis n/a         n/a          n/a   
 r12   order queue RTL, clean build     GDS       +20.7       0            +3.8        0          0; 0  34,806 (57%)
 r12b  r12 with ECO clock-cell swaps    GDS       +20.7       n/a          -8.0        0          n/a   8 nets opened
 r13   bounded urgent lane priority     placement +4.7        0            n/a         n/a        n/a   14,662 at synthesis
+r14   r13's RTL, clock fixes, ECO      GDS       +21.6       0            +1.4        0          0; 0  34,922 (57%)
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
 Records: r1 (trial synthesis and the context count), r2 (sustained rate and
@@ -44,4 +45,5 @@ through make), r10b (the ECO stage that keeps the patch wires), r11 (the
 order queue depth and the context count), r12 (the order-queue RTL from a
 clean build through make signoff), r12b (clock-cell swaps in the ECO
 stage, which opened the swapped cells' nets), r13 (the bound on the urgent lane
-priority, to placement).
+priority, to placement), r14 (the bounded priority from a clean build, with
+the clock tree and ECO fixes for r12's clock misses, through make signoff).

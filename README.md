@@ -7,15 +7,13 @@ copy into four 128-bit recirculation slot lanes, with one copy count per
 packet back to the buffer manager. It is one flat ASAP7 block with 21 SRAM
 macros, clocked at 943 ps at the SS corner.
 
-The design is not signed off. The committed flow runs from synthesis to a
-routed GDS through `make`. The last full run, r12, went from an empty build
-folder through `make final` and `make signoff` (recorded in
-`runs/signoff.csv`) and ended in SIGNOFF FAIL on the `clocks` check alone:
-ten clock pins of one leaf net at 69.7 ps of slew against 60 ps, and one
-port register 48.5 ps off the mean clock arrival against 47.2 ps. Both are
-listed in `signoff/pending`. Timing in both modes and at every corner,
-routing, the deck, LVS, data slew, IR drop, power, the bench, the gate-level
-runs, coverage and mutants pass, and so do the seven project checks.
+The block is signed off. Run r14 went from an empty build folder through
+`make final` (flow from commit a9d91ad) and the hand-off views (committed in
+ddfa402), and `make signoff` from commit 0d42505 (recorded in
+`runs/signoff.csv`) ended in SIGNOFF PASS, with all 29 checks that apply
+passed and all seven project checks passed. The commits after a9d91ad change
+no input of the flow. Release 1.0 has not been made: it needs one more
+`make signoff` from a clean checkout of the release candidate.
 
 ![routed layout](runs/layout.png)
 
@@ -25,34 +23,36 @@ protocol models `doc/models.rst`. Run records are in `runs/`.
 
 ## Targets and results
 
-Figures are from run r12 (`runs/r12_closure_run.rst`): the sign-off command
-on the routed database with extracted parasitics, and the project's own
-checks, both run by `make signoff`, from commit bc97d21. Paths through the
-SRAMs rest on their typical-only timing views, so they are estimates.
+Figures are from run r14 (`runs/r14_clock_fixes_closing_run.rst`): the
+sign-off command on the routed database with extracted parasitics, and the
+project's own checks, both run by `make signoff` from commit 0d42505. Paths
+through the SRAMs rest on their typical-only timing views, so they are
+estimates.
 
-| target | limit | measured (r12) | source |
+| target | limit | measured (r14) | source |
 | --- | --- | --- | --- |
 | sustained replicas per cycle | at least 4.0 | 4.0 on the RTL and on both netlists | signoff `bench`, `gatesim` |
 | farthest-bank node read | at most 7 cycles | 7 cycles | signoff `goals` |
 | walker read rate, one-node lists | `min(CONTEXTS/8, 1)` = 1 node per cycle | 1.000 at every walker, one group and four groups | bench `test=latency` |
-| core clock, setup slack, func, SS | 0 or more at 943 ps | +20.7 ps | signoff `slack` |
-| hold slack, func and shift | 0 or more | +3.8 ps (SS) | signoff `slack` |
-| scan shift, setup | 0 or more at 10 ns | +363 ps (SS) | signoff `slack` |
-| farthest-bank return path slack (E4 to E7) | 0 or more | +235.7 ps | `make project-checks` (bank-path) |
-| synthesized cells | about 97,000 planned, at most 194,000 | 98,657 | signoff `size` |
+| urgent lane priority | a waiting walker served within the bound | 118, 156 and 19 cycles against 200, 200 and 100 | bench `test=urgent` |
+| core clock, setup slack, func, SS | 0 or more at 943 ps | +21.6 ps | signoff `slack` |
+| hold slack, func and shift | 0 or more | +1.4 ps (TT) | signoff `slack` |
+| scan shift, setup | 0 or more at 10 ns | +513 ps (SS) | signoff `slack` |
+| farthest-bank return path slack (E4 to E7) | 0 or more | +214.1 ps | `make project-checks` (bank-path) |
+| synthesized cells | about 97,000 planned, at most 194,000 | 98,809 | signoff `size` |
 | outline | 179.28 x 354.24 um die (63,508 um2) | as required | signoff `goals`, `make project-checks` (layout) |
-| starting utilization | 50% | 50.9% at floorplan, 57% routed | `make project-checks` (floorplan) |
-| SLVT share | at most 25% | 10.45% | `make project-checks` (slvt) |
+| starting utilization | 50% | 50.9% at floorplan, 57.0% routed | `make project-checks` (floorplan), signoff `placement` |
+| SLVT share | at most 25% | 13.10% | `make project-checks` (slvt) |
 | pins and layers | M6 west and east, M5 north and south, signals M1 to M7 | as required | `make project-checks` (layout) |
 | reserved M7 tracks | one in three free | kept | `make project-checks` (layout) |
-| static IR drop | at most 3% per rail | VDD 2.41%, VSS 2.20% | signoff `ir` |
+| static IR drop | at most 3% per rail | VDD 2.40%, VSS 2.19% | signoff `ir` |
 | power, TT, workload | reported | 158.1 mW | signoff `power` |
-| SRAM clock lead, fast corner | 30 to 150 ps | 48.6 ps at the least | `make project-checks` (sram-tap) |
-| clock-pin slew, TT | at most 60 ps | 69.7 ps at 10 of 28,508 pins | signoff `clocks` |
-| port register skew | at most 5% of the period (47.2 ps) | 48.5 ps at 1 of 1,044 registers | signoff `clocks` |
+| SRAM clock lead, fast corner | 30 to 150 ps | 47.1 ps at the least | `make project-checks` (sram-tap) |
+| clock-pin slew, TT | at most 60 ps | 38.2 ps | signoff `clocks` |
+| port register skew | at most 5% of the period (47.15 ps) | 45.0 ps (SS), 34.6 ps (TT), 29.1 ps (FF) | signoff `clocks` |
 | routing, DRC, LVS | clean | clean | signoff `routing`, `drc`, `lvs` |
 | data slew, capacitance, fanout | the Liberty limits | within | signoff `electrical` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.5%; 96.7% and 100%, the one survivor proved equivalent | signoff `coverage`, `mutants`; `make formal` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.5%; 93.3% and 95.0%, with two survivors in the urgent arbiter open and one proved equivalent | signoff `coverage`, `mutants`; `make formal` |
 | hand-off views | built from the final database, committed ones equal | `make handoff handoff-check handoff-compare` pass; the committed LEF and Liberty equal the built ones | `make handoff-*`, signoff `rebuilt` |
 
 ## Tools
@@ -109,39 +109,45 @@ a walker with a full walk queue first, the expander's order queue holds
 `CONTEXTS` + 5 records (run r11), and the urgent priority is bounded to
 three grants in a row while another walker waits (run r13). `CONTEXTS`
 stays 8, the count nearest the planned size with every bench figure held.
-Run r12 was made before the third change, so its netlist does not have it;
-the change has been through the bench, synthesis and placement only.
+Run r14 is the first full run with all three, and it closed r12's two clock
+misses: the clock tree stage splits slow leaf nets, and the ECO stage speeds
+up the clock paths of late port registers and makes its setup swaps, all
+without reopening the router (runs/r14).
 
-Open items, each with its figure in `signoff/pending` where the sign-off
-command judges it:
+`signoff/pending` is empty. Open items and known weaknesses:
 
-- Clock-pin slew: ten sinks of one leaf net of a gated branch (a BUFx12
-  driving 11 sinks over 50 um) reach 69.7 ps at TT against 60 ps. A
-  threshold-voltage swap of the driver helps by 2 ps at most, so the leaf
-  cluster's span has to be bounded in the clock tree stage. Not yet done.
-- Port register skew: one port register behind a clock gate is 48.5 ps
-  late against 47.2 ps. Swapping its clock path to SLVT in the ECO stage
-  put it 34.7 ps from the mean, but the ECO stage's incremental global
-  route dropped the wires of the swapped cells' nets (run r12b), so the
-  step was taken out. The ECO stage now stops when a swap loses wires, and
-  its swaps have to move to a session without the router.
-- No run of the current RTL has been through the clock tree, routing or
-  sign-off.
-- The planned size, corrected after trial synthesis, is about 97,000
-  cells; the queues, not the walk contexts, set it (runs/r1).
-- The pipeline protocol model completes only at a reduced latency
-  (doc/models.rst).
+- Release 1.0 has not been made. The committed hand-off views are r14's,
+  and the release needs `make signoff` once from a clean checkout of the
+  release candidate with `build/` empty (about four and a half hours).
+- Two mutants survive the bench in the urgent arbiter of the slot
+  scheduler (`rtl/pre_arbiter.sv`): the winner's bit 0 of lane 3 stuck at 1
+  and the round-robin pointer's bit 1 of lane 0 stuck at 0. The bench's
+  `test=urgent` checks how long a waiting walker waits, not the order of the
+  grants. A check of the rotation order is the next test to write; until
+  then both stand as surviving mutants (signoff `mutants` passes at 93.3%
+  and 95.0%).
 - One mutant survives the bench (bit 0 of the walker's free count forced
   high). `make formal` proves the mutated walker equivalent to the original
   by k-induction at 6, 8 and 12 contexts, with the hub and the expander
   replaced by the specification's rules for them (doc/models.rst, Walker
   mutant proof). The proof runs outside CI.
-- No constraint limits clock-path slew (`set_max_transition -clock_path`),
-  so no own clock slew script exists. The sign-off `clocks` check failed
-  its slew items in r12.
-- The flow ran at 12 threads in r10 and r12 (`FLOW_CORES=12`); detailed
-  routing peaked at 44 GB and 43 GB with jemalloc, and its peak does not
-  follow the thread count.
-- The floorplan note (doc/floorplan.rst) and the integration note
-  (doc/integration.rst) give r10b's figures, and the committed hand-off
-  views are r12's. Release 1.0 has not been made.
+- Hold has little margin: +1.4 ps at TT, +2.0 ps at FF (r14), on a scan
+  input of a walker. The session that writes the fast model (the flow's
+  own SPEF, and constraints without the input drivers) reads -2.0 ps inside
+  the block, so internal hold depends on the clock's transition at the pin. The
+  integration note asks the top level to confirm hold in flat timing.
+- The E2 and E5 stations are not held in the central band (review row S11):
+  no fence places them, and the placer puts many in the quadrant channels.
+  Routing is clean and the far bank's return path has +214.1 ps (r14).
+- The planned size, corrected after trial synthesis, is about 97,000
+  cells; the queues, not the walk contexts, set it (runs/r1).
+- The pipeline protocol model completes only at a reduced latency
+  (doc/models.rst).
+- No constraint limits clock-path slew (`set_max_transition -clock_path`);
+  the clock tree stage holds it against its own estimates, and sign-off's
+  `clocks` check judges it (38.2 ps at TT in r14).
+- The flow runs at 12 threads (`FLOW_CORES`, part of each stage's key);
+  detailed routing peaked at 44.9 GB with jemalloc in r14.
+- Paths through the SRAMs, power and IR drop rest on typical-only SRAM
+  views and the specification's SRAM power, and are estimates. The DRC deck
+  ran on 130 of the die's 648 windows.
