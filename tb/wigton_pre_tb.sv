@@ -1055,7 +1055,61 @@ module wigton_pre_tb;
     urgent_case(1'b1, hot, backlog_group, light_group);
     urgent_case(1'b0, hot, backlog_group, light_group);
     urgent_toggle_case();
+    urgent_pair_order_case();
     finish_test();
+  endtask
+
+  // Walkers 2 and 3 hold lists of 64 nodes with one copy a node on lanes 0 and 3, so both stay
+  // urgent on both lanes. Urgent grants alternate between them and every fourth grant goes to
+  // the plain round robin, which alternates too, so neither walker may take three replicas in a
+  // row on either lane.
+  task automatic urgent_pair_order_case();
+    bit [11:0] long_group[2];
+    int run;
+    for (int i = 0; i < 64; i++)
+      set_node({8'(8'h80 + i / 16), 4'(i)}, make_node(i < 63 ? {8'(8'h80 + (i + 1) / 16), 4'(i + 1)} : 12'h0, i == 63,
+                                                       16'h8000 + 16'(i), 32'h0000_0009, 1'b1));
+    long_group[0] = group_at(2, 'h80, 1);
+    long_group[1] = group_at(3, 'h80, 1);
+    stage_group(long_group[0], make_group_entry({8'h80, 4'h0}, 1'b1, 1'b0));
+    stage_group(long_group[1], make_group_entry({8'h80, 4'h0}, 1'b1, 1'b0));
+    flush_groups();
+
+    quiesce(40000);
+    lane_walkers[0].delete();
+    lane_walkers[3].delete();
+    credit_mode[0] = CREDIT_LOW;
+    credit_mode[3] = CREDIT_LOW;
+    for (int i = 0; i < 24; i++) send(i % 2, make_desc(long_group[i % 2]));
+    wait_cycles(400);
+
+    rotation_watch = 1'b1;
+    credit_mode[0] = CREDIT_HIGH;
+    credit_mode[3] = CREDIT_HIGH;
+    wait_cycles(200);
+    rotation_watch = 1'b0;
+    foreach (lane_walkers[lane]) begin
+      if (lane != 0 && lane != 3) continue;
+      if (lane_walkers[lane].size() < 64) begin
+        fail($sformatf("slot%0d: %0d replicas in 200 cycles after the release, expected 64 at least", lane, lane_walkers[lane].size()));
+        continue;
+      end
+      run = 0;
+      for (int i = 0; i < 64; i++) begin
+        if (lane_walkers[lane][i] != 2 && lane_walkers[lane][i] != 3) begin
+          fail($sformatf("slot%0d: replica %0d after the release comes from walker %0d, only walkers 2 and 3 hold copies",
+                         lane, i, lane_walkers[lane][i]));
+          break;
+        end
+        run = (i > 0 && lane_walkers[lane][i] == lane_walkers[lane][i - 1]) ? run + 1 : 1;
+        if (run > 2) begin
+          fail($sformatf("slot%0d: replicas %0d to %0d after the release all come from walker %0d, two urgent walkers must take turns",
+                         lane, i - 2, i, lane_walkers[lane][i]));
+          break;
+        end
+      end
+    end
+    wait_sent(20000);
   endtask
 
   // Walkers 0 and 1 hold lists of 64 nodes with eight lane 0 copies a node, so their walk queues

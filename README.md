@@ -119,13 +119,13 @@ without reopening the router (runs/r14).
 - Release 1.0 has not been made. The committed hand-off views are r14's,
   and the release needs `make signoff` once from a clean checkout of the
   release candidate with `build/` empty (about four and a half hours).
-- Two mutants survive the bench in the urgent arbiter of the slot
+- Two mutants survived r14's bench in the urgent arbiter of the slot
   scheduler (`rtl/pre_arbiter.sv`): the winner's bit 0 of lane 3 stuck at 1
-  and the round-robin pointer's bit 1 of lane 0 stuck at 0. The bench's
-  `test=urgent` checks how long a waiting walker waits, not the order of the
-  grants. A check of the rotation order is the next test to write; until
-  then both stand as surviving mutants (signoff `mutants` passes at 93.3%
-  and 95.0%).
+  and the round-robin pointer's bit 1 of lane 0 stuck at 0. `test=urgent`
+  checked how long a waiting walker waits, not the order of the grants. Its
+  fourth case now holds walkers 2 and 3 urgent on lanes 0 and 3 and fails
+  when either takes three replicas in a row on one lane. Each mutant, written
+  by hand into a copy of the RTL, failed that case, and the RTL passes it.
 - One mutant survives the bench (bit 0 of the walker's free count forced
   high). `make formal` proves the mutated walker equivalent to the original
   by k-induction at 6, 8 and 12 contexts, with the hub and the expander
