@@ -33,6 +33,7 @@ r12   order queue RTL, clean build     GDS       +20.7       0            +3.8  
 r12b  r12 with ECO clock-cell swaps    GDS       +20.7       n/a          -8.0        0          n/a   8 nets opened
 r13   bounded urgent lane priority     placement +4.7        0            n/a         n/a        n/a   14,662 at synthesis
 r14   r13's RTL, clock fixes, ECO      GDS       +21.6       0            +1.4        0          0; 0  34,922 (57%)
+r15   release 1.0, clean checkout      GDS       +21.6       0            +1.4        0          0; 0  34,922 (57%)
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
 Records: r1 (trial synthesis and the context count), r2 (sustained rate and
@@ -46,4 +47,5 @@ order queue depth and the context count), r12 (the order-queue RTL from a
 clean build through make signoff), r12b (clock-cell swaps in the ECO
 stage, which opened the swapped cells' nets), r13 (the bound on the urgent lane
 priority, to placement), r14 (the bounded priority from a clean build, with
-the clock tree and ECO fixes for r12's clock misses, through make signoff).
+the clock tree and ECO fixes for r12's clock misses, through make signoff),
+r15 (release 1.0, one make signoff from a clean checkout).

@@ -7,13 +7,11 @@ copy into four 128-bit recirculation slot lanes, with one copy count per
 packet back to the buffer manager. It is one flat ASAP7 block with 21 SRAM
 macros, clocked at 943 ps at the SS corner.
 
-The block is signed off. Run r14 went from an empty build folder through
-`make final` (flow from commit a9d91ad) and the hand-off views (committed in
-ddfa402), and `make signoff` from commit 0d42505 (recorded in
-`runs/signoff.csv`) ended in SIGNOFF PASS, with all 29 checks that apply
-passed and all seven project checks passed. The commits after a9d91ad change
-no input of the flow. Release 1.0 has not been made: it needs one more
-`make signoff` from a clean checkout of the release candidate.
+The block is signed off, and this is release 1.0, commit 19bcdb9. Run r15
+cloned that commit into an empty folder and ran one `make signoff`: the
+flow to GDS, the hand-off views and the full sign-off run ended in SIGNOFF
+PASS, with all 28 checks that apply passed and all seven project checks
+passed. The commits after 19bcdb9 add only run records and documents.
 
 ![routed layout](runs/layout.png)
 
@@ -23,13 +21,14 @@ protocol models `doc/models.rst`. Run records are in `runs/`.
 
 ## Targets and results
 
-Figures are from run r14 (`runs/r14_clock_fixes_closing_run.rst`): the
+Figures are from run r15, release 1.0 (`runs/r15_release_1_0.rst`): the
 sign-off command on the routed database with extracted parasitics, and the
-project's own checks, both run by `make signoff` from commit 0d42505. Paths
+project's own checks, both run by `make signoff` from a clean checkout of
+commit 19bcdb9. Paths
 through the SRAMs rest on their typical-only timing views, so they are
 estimates.
 
-| target | limit | measured (r14) | source |
+| target | limit | measured (r15) | source |
 | --- | --- | --- | --- |
 | sustained replicas per cycle | at least 4.0 | 4.0 on the RTL and on both netlists | signoff `bench`, `gatesim` |
 | farthest-bank node read | at most 7 cycles | 7 cycles | signoff `goals` |
@@ -52,8 +51,8 @@ estimates.
 | port register skew | at most 5% of the period (47.15 ps) | 45.0 ps (SS), 34.6 ps (TT), 29.1 ps (FF) | signoff `clocks` |
 | routing, DRC, LVS | clean | clean | signoff `routing`, `drc`, `lvs` |
 | data slew, capacitance, fanout | the Liberty limits | within | signoff `electrical` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.5%; 93.3% and 95.0%, with two survivors in the urgent arbiter open and one proved equivalent | signoff `coverage`, `mutants`; `make formal` |
-| hand-off views | built from the final database, committed ones equal | `make handoff handoff-check handoff-compare` pass; the committed LEF and Liberty equal the built ones | `make handoff-*`, signoff `rebuilt` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.5%; 96.7% and 100%, with one survivor proved equivalent | signoff `coverage`, `mutants`; `make formal` |
+| hand-off views | built from the final database, committed ones equal | `make handoff handoff-check handoff-compare` pass on r15's database; the committed LEF and Liberty equal the rebuilt ones | `make handoff-*`, signoff `rebuilt` |
 
 ## Tools
 
@@ -112,42 +111,42 @@ stays 8, the count nearest the planned size with every bench figure held.
 Run r14 is the first full run with all three, and it closed r12's two clock
 misses: the clock tree stage splits slow leaf nets, and the ECO stage speeds
 up the clock paths of late port registers and makes its setup swaps, all
-without reopening the router (runs/r14).
+without reopening the router (runs/r14). Run r15, release 1.0, rebuilt
+r14's database unchanged from a clean checkout (runs/r15).
 
 `signoff/pending` is empty. Open items and known weaknesses:
 
-- Release 1.0 has not been made. The committed hand-off views are r14's,
-  and the release needs `make signoff` once from a clean checkout of the
-  release candidate with `build/` empty (about four and a half hours).
-- Two mutants survived r14's bench in the urgent arbiter of the slot
-  scheduler (`rtl/pre_arbiter.sv`): the winner's bit 0 of lane 3 stuck at 1
-  and the round-robin pointer's bit 1 of lane 0 stuck at 0. `test=urgent`
-  checked how long a waiting walker waits, not the order of the grants. Its
-  fourth case now holds walkers 2 and 3 urgent on lanes 0 and 3 and fails
-  when either takes three replicas in a row on one lane. Each mutant, written
-  by hand into a copy of the RTL, failed that case, and the RTL passes it.
+- Two mutants of the urgent arbiter in the slot scheduler
+  (`rtl/pre_arbiter.sv`) survived r14's bench, since `test=urgent` then
+  bounded how long a waiting walker waits but not the order of the grants.
+  Its fourth case now holds walkers 2 and 3 urgent on lanes 0 and 3 and
+  fails when either takes three replicas in a row on one lane, and r15's
+  mutant run caught both there.
 - One mutant survives the bench (bit 0 of the walker's free count forced
   high). `make formal` proves the mutated walker equivalent to the original
   by k-induction at 6, 8 and 12 contexts, with the hub and the expander
   replaced by the specification's rules for them (doc/models.rst, Walker
   mutant proof). The proof runs outside CI.
-- Hold has little margin: +1.4 ps at TT, +2.0 ps at FF (r14), on a scan
+- Hold has little margin: +1.4 ps at TT, +2.0 ps at FF (r15), on a scan
   input of a walker. The session that writes the fast model (the flow's
   own SPEF, and constraints without the input drivers) reads -2.0 ps inside
-  the block, so internal hold depends on the clock's transition at the pin. The
-  integration note asks the top level to confirm hold in flat timing.
+  the block, so internal hold depends on the clock's transition at the pin.
+  Hold inside a block has been seen to read 4 to 6 ps worse in flat timing
+  of a top level (the sign-off command's closing notes for the kit), so
+  the integration note asks the top level to time hold flat before
+  tape-out.
 - The E2 and E5 stations are not held in the central band (review row S11):
   no fence places them, and the placer puts many in the quadrant channels.
-  Routing is clean and the far bank's return path has +214.1 ps (r14).
+  Routing is clean and the far bank's return path has +214.1 ps (r15).
 - The planned size, corrected after trial synthesis, is about 97,000
   cells; the queues, not the walk contexts, set it (runs/r1).
 - The pipeline protocol model completes only at a reduced latency
   (doc/models.rst).
 - No constraint limits clock-path slew (`set_max_transition -clock_path`);
   the clock tree stage holds it against its own estimates, and sign-off's
-  `clocks` check judges it (38.2 ps at TT in r14).
+  `clocks` check judges it (38.2 ps at TT in r15).
 - The flow runs at 12 threads (`FLOW_CORES`, part of each stage's key);
-  detailed routing peaked at 44.9 GB with jemalloc in r14.
+  detailed routing peaked at 44.9 GB with jemalloc in r14 and r15.
 - Paths through the SRAMs, power and IR drop rest on typical-only SRAM
   views and the specification's SRAM power, and are estimates. The DRC deck
   ran on 130 of the die's 648 windows.
