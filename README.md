@@ -11,7 +11,8 @@ The block is signed off, and this is release 1.0, commit 19bcdb9. Run r15
 cloned that commit into an empty folder and ran one `make signoff`: the
 flow to GDS, the hand-off views and the full sign-off run ended in SIGNOFF
 PASS, with all 28 checks that apply passed and all seven project checks
-passed. The commits after 19bcdb9 add only run records and documents.
+passed. The `lock` check does not apply in a clone with no locked limits
+beside it, and it passed on the same commit in the working checkout. The commits after 19bcdb9 add only run records and documents.
 
 ![routed layout](runs/layout.png)
 
@@ -112,16 +113,13 @@ Run r14 is the first full run with all three, and it closed r12's two clock
 misses: the clock tree stage splits slow leaf nets, and the ECO stage speeds
 up the clock paths of late port registers and makes its setup swaps, all
 without reopening the router (runs/r14). Run r15, release 1.0, rebuilt
-r14's database unchanged from a clean checkout (runs/r15).
+r14's database unchanged from a clean checkout (runs/r15). Its bench has
+a fourth `test=urgent` case, which holds two urgent walkers to taking turns
+on a lane, and it caught the two mutants of the urgent arbiter that
+survived r14's bench.
 
 `signoff/pending` is empty. Open items and known weaknesses:
 
-- Two mutants of the urgent arbiter in the slot scheduler
-  (`rtl/pre_arbiter.sv`) survived r14's bench, since `test=urgent` then
-  bounded how long a waiting walker waits but not the order of the grants.
-  Its fourth case now holds walkers 2 and 3 urgent on lanes 0 and 3 and
-  fails when either takes three replicas in a row on one lane, and r15's
-  mutant run caught both there.
 - One mutant survives the bench (bit 0 of the walker's free count forced
   high). `make formal` proves the mutated walker equivalent to the original
   by k-induction at 6, 8 and 12 contexts, with the hub and the expander
