@@ -19,6 +19,25 @@ read_sdc $::env(HANDOFF_SDC)
 report_worst_slack -max
 report_worst_slack -min
 
+# internal hold
+# Paths from the inputs have no driver here, and the model carries them as
+# port checks, so only paths from registers and macros are read. Each group
+# lists one path more than there are outputs, so that its worst internal path
+# is among them.
+set internal ""
+foreach end [find_timing_paths -path_delay min -from [all_registers -clock_pins] -sort_by_slack \
+        -group_path_count [expr {[llength [all_outputs]] + 1}] -endpoint_path_count 1] {
+    if {![get_property [get_property $end endpoint] is_port]} {
+        set internal $end
+        break
+    }
+}
+if {$internal eq ""} {
+    error "timing model: no internal hold path"
+}
+puts [format "timing model: internal hold %.2f ps at %s from %s" [get_property $internal slack] \
+    [get_full_name [get_property $internal endpoint]] [get_full_name [get_property $internal startpoint]]]
+
 set corner $::env(HANDOFF_CORNER)
 set output $::env(HANDOFF_LIB_OUT)
 set tool_model $::env(HANDOFF_TOOL_LIB)

@@ -6,7 +6,7 @@ PROJECT_SPEF ?= $(PROJECT_RESULTS)/6_final.spef
 PROJECT_CONFIG ?= flow/config.mk
 PROJECT_OPENROAD = openroad -exit -no_init
 
-PROJECT_CHECKS := floorplan layout slvt bank-path sram-tap xcheck scan
+PROJECT_CHECKS := floorplan layout slvt bank-path sram-tap xcheck scan hold-model
 
 .PHONY: project-checks project-checks-selftest
 .PHONY: $(PROJECT_CHECKS:%=project-%) $(PROJECT_CHECKS:%=project-selftest-%)
@@ -101,6 +101,21 @@ project-scan:
 	miss=$$(grep -m 1 '^scan_shift_sim: FAIL' $(PROJECT_BUILD)/scan.log); \
 	text="$${chains:-no chains traced}$${shifts:+, $$shifts}$${miss:+, $$miss}"; \
 	$(call project_verdict,scan,$$text,$$shifts)
+
+# Internal hold in the session that writes the fast model, read from its
+# log. The model is made in the recipe, since the hand-off folder is set
+# after this file is read.
+PROJECT_HOLD_FLOOR ?= 0
+project_hold_figure = sed -n 's/^timing model: internal hold \(-\{0,1\}[0-9][0-9.]*\) ps at .*/\1/p'
+
+project-hold-model:
+	@$(MAKE) --no-print-directory $(HANDOFF_OUT)/wigton_pre_fast.lib >$(PROJECT_BUILD)/hold-model.log 2>&1; \
+	status=$$?; \
+	grep '^timing model: internal hold ' $(HANDOFF_OUT)/fast.log >>$(PROJECT_BUILD)/hold-model.log 2>&1; \
+	slack=$$($(project_hold_figure) $(PROJECT_BUILD)/hold-model.log); \
+	awk -v slack="$$slack" -v floor="$(PROJECT_HOLD_FLOOR)" 'BEGIN { exit !(slack >= floor) }' || status=1; \
+	text="internal hold $${slack:-unread} ps in the fast model's session, at least $(PROJECT_HOLD_FLOOR)"; \
+	$(call project_verdict,hold-model,$$text,$$slack)
 
 # broken inputs
 # Each selftest passes only when its check fails on a broken input, and for
@@ -288,3 +303,14 @@ project-selftest-scan:
 	else \
 	  echo "scan selftest: NOT caught (see $(PROJECT_BROKEN)/scan.log)"; exit 1; \
 	fi
+
+# the same figure held to a floor 1 ps above it
+project-selftest-hold-model:
+	@$(MAKE) --no-print-directory $(HANDOFF_OUT)/wigton_pre_fast.lib >$(PROJECT_BROKEN)/hold-model-build.log 2>&1 \
+	  || { echo "hold-model selftest: fast model not built (see $(PROJECT_BROKEN)/hold-model-build.log)"; exit 1; }
+	@figure=$$($(project_hold_figure) $(HANDOFF_OUT)/fast.log); \
+	test -n "$$figure" || { echo "hold-model selftest: no internal hold figure in $(HANDOFF_OUT)/fast.log"; exit 1; }; \
+	$(MAKE) --no-print-directory project-hold-model PROJECT_BUILD=$(PROJECT_BROKEN) \
+	  PROJECT_HOLD_FLOOR=$$(awk -v figure="$$figure" 'BEGIN { print figure + 1 }') >$(PROJECT_BROKEN)/hold-model-verdict.log 2>&1; \
+	status=$$?; \
+	$(call project_caught,hold-model,$(PROJECT_BROKEN)/hold-model-verdict.log,^hold-model: FAIL internal hold -*[0-9][0-9.]* ps)
