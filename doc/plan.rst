@@ -636,6 +636,27 @@ E6 to E7       the hub to the walker, with node parity and the hop limit
 At placement the farthest bank's return path (bank 10) had +603 ps on E4 to
 E5, +575 ps on E5 to E6 and +530 ps on E6 to E7 (run r3).
 
+Hold
+----
+
+Every hold check of the block keeps at least 6 ps of slack above the 8 ps
+hold uncertainty, at SS, TT and FF in both modes. The block is placed four
+times on the chip, and flat timing of a top level has read hold inside a
+block 4 to 6 ps worse than the block timed alone (the sign-off command's
+closing notes for the kit, ASAP7 at 20,000 cells and more). That margin is
+therefore kept inside the block.
+
+The clock tree and global route stages repair hold to 15 ps on their own
+estimates. The worst paths are scan hops from one unit's gated clock branch
+into another's, with the launching flip-flop's clock-to-output as their only
+delay. On the routed clock both clocks arrive 16 to 54 ps earlier than the
+global route's estimate, and the launching branch more than the capturing
+one, so routing takes 16 to 20 ps from the 50 worst endpoints (run r16). The
+ECO stage therefore holds 10 ps on the extracted routed database at all
+three corners. It swaps one cell of each short path, most often the
+launching flip-flop, to a slower threshold voltage where every path through
+the cell keeps 40 ps of setup, so no wire changes.
+
 Ports
 -----
 
