@@ -8,12 +8,12 @@ Wigton-PRE floorplan
 
 The block is a 1:2 rectangle, 179.28 x 354.24 um, with the sixteen node banks
 in four quadrants around a central logic band (picture: the floorplan
-database of run r15, macros dark, signal pins red, drawn by ``make
+database of run r17, macros dark, signal pins red, drawn by ``make
 picture``). Descriptors enter on the west edge and replicas leave on the east
 edge, and the band follows that order: ingress with the group and session
 tables, then the walkers and the crossbar hub, then the expanders and the
 slot scheduler. Outline, pin edges and reserved M7 tracks are fixed. Figures
-are from run r15, the release 1.0 run.
+are from run r17, the release 1.1 run.
 
 **Outline.** Trial synthesis gave 14,300 um2 of cells; with about 2,400 um2
 for scan and 14,113 um2 of macros, 50% utilization asks for about
@@ -68,9 +68,9 @@ of 0.70 V, worst at the session table.
 pair, at 2.16, 2.16).
 
 - Farthest-bank node read, as the testbench measures it: 7 cycles
-  (run r15, sign-off bench on the RTL, ``test=latency``). It rests on no
+  (run r17, sign-off bench on the RTL, ``test=latency``). It rests on no
   timing view.
 - Worst slack on bank 10's return path, E4 to E7, in flat timing: +214.1 ps, at E5 to E6
-  (run r15, ``make project-bank-path``, SS, extracted parasitics). The stages
+  (run r17, ``make project-bank-path``, SS, extracted parasitics). The stages
   after the SRAM read are timed on cells alone; the read stage before them
   (E3 to E4) rests on the typical-only SRAM views and is an estimate.

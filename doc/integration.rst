@@ -8,12 +8,13 @@ at the edges, its supply pins on M9, and every third M7 track left free for
 routes of the top level. The block's floorplan is described in the Wigton-PRE
 floorplan note, its ports and registers in the Wigton-PRE interface.
 
-Figures come from run r15, the release 1.0 run: one ``make signoff`` from a
-clean checkout of commit 19bcdb9 with an empty build folder, unless a row
-names another run. Its netlist has the bounded urgent lane priority (run r13,
-listed in the Wigton-PRE specification, Changes after freeze). The committed
-abstract and models were built from run r14's database, which r15 rebuilt
-unchanged, and r15's sign-off held them to the views that it rebuilt.
+Figures come from run r17, the release 1.1 run: one ``make signoff`` from a
+clean checkout of commit 9270649 with an empty build folder, unless a row
+names another run. Release 1.1 differs from release 1.0 (run r15) only in
+192 cells that the ECO stage swapped to a slower threshold voltage for hold
+margin, so its pins, abstract and clock tree are release 1.0's. The
+committed abstract and models were built from run r16's database, which r17
+rebuilt, and r17's sign-off held them to the views that it rebuilt.
 
 Outline and orientation
 =======================
@@ -82,7 +83,7 @@ Clocks
 ``clk`` (943 ps) and ``cfg_clk`` (5.0 ns) are asynchronous to each other.
 Insertion delay is counted from the clock pin of the block, after the
 driver that the constraints place at the pin. The table is the latency part
-of r15's port comparison (``make handoff-compare``).
+of r17's port comparison (``make handoff-compare``).
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,7 @@ of r15's port comparison (``make handoff-compare``).
      - 38.5, 44.3, 50.3
      -
 
-With the ``BUFx4_ASAP7_75t_R`` driver of the constraints included, r15's
+With the ``BUFx4_ASAP7_75t_R`` driver of the constraints included, r17's
 sign-off read a mean register arrival of 414.3 ps (SS), 305.9 ps (TT) and
 245.6 ps (FF) on ``clk``, and 94.4, 67.8 and 53.8 ps on ``cfg_clk``. The port
 registers of ``clk`` must lie within 47.15 ps of the mean, and all 1,044 do
@@ -116,7 +117,7 @@ at every corner. The farthest is ``g_quad[3].u_quad.e2_reg_wdata[4]``, which
 is clocked 45.0 ps ahead of the mean at SS (369.3 ps), 34.6 ps ahead at TT
 and 29.1 ps ahead at FF.
 The SRAM clock pins are tapped ahead of the register tree on purpose, so they
-lead it, by 47.1 ps at the least at the fast corner (r15,
+lead it, by 47.1 ps at the least at the fast corner (r17,
 ``make project-checks``, sram-tap).
 
 The top level must deliver ``clk`` to each copy early by the block's mean
@@ -125,7 +126,7 @@ block's pins, it must then meet the arcs below, which the timing models hold.
 An input must arrive no later than its setup before the clock edge at the
 ``clk`` pin and stay until its hold after it. A negative setup means that the
 input may arrive after the edge. Outputs give the clock-to-out delay at 5 fF.
-Each row is the worst port of its interface in r15's port comparison.
+Each row is the worst port of its interface in r17's port comparison.
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +140,10 @@ Each row is the worst port of its interface in r15's port comparison.
      - FF clock-to-out, early (ps)
    * - ingress
      - 26.1 (``ing0_valid``)
-     - 322.2 (``ing1_desc[7]``)
+     - 322.3 (``ing1_desc[8]``)
      - 664.5 (``ing1_ready``)
      - 11.4 (``ing0_valid``)
-     - 193.9 (``ing1_desc[10]``)
+     - 189.4 (``ing1_desc[94]``)
      - 321.2 (``ing1_ready``)
    * - slot
      - -129.8 (``slot0_credit``)
@@ -173,9 +174,13 @@ Each row is the worst port of its interface in r15's port comparison.
      - 187.1 (``scan_in[5]``)
      - 246.5 (``scan_out[9]``)
 
-The block's worst hold slack at r15's sign-off is 1.4 ps (TT), which leaves
-little margin. Hold across the block boundary should therefore be confirmed
-in flat timing of the pipe with the block's netlist and SPEF, not on the fast
+The block keeps at least 6 ps of hold slack inside it, above the 8 ps hold
+uncertainty, since flat timing of a top level has read hold inside a block 4
+to 6 ps worse than the block timed alone. Its worst hold slack at r17's
+sign-off is +9.4 ps (FF), +10.7 ps (TT) and +11.4 ps (SS), in both modes, and
+every internal hold path reads +9.47 ps or more in the session that writes
+the fast model. Hold across the block boundary should still be confirmed in
+flat timing of the pipe with the block's netlist and SPEF, not on the fast
 model alone.
 
 Timing models
@@ -186,7 +191,7 @@ Timing models
 ``scan_en`` low. The tool's ``write_timing_model`` leaves out the derates and
 the port loads, and its arcs differed from the flat timing at the ports by 2
 to 87 ps, each time on the optimistic side (measured on r10b, not repeated on
-r15). Each setup, hold and clock-to-out arc is therefore set from the flat
+r15 or r17). Each setup, hold and clock-to-out arc is therefore set from the flat
 timing at its port under the sign-off constraints, with extracted parasitics and the block's own derates
 (5% on cells and wires, 10% on SRAM arcs). The top level must not derate the
 model's arcs again. The slow model holds the late clock-to-out delays and the
@@ -203,7 +208,7 @@ check. There is no model of the shift mode.
 ``make handoff-compare`` holds the worst input and output of each interface
 to the models, corner by corner, each in its own OpenROAD session on the
 routed database and SPEF under ``constraints/func.sdc``. It fails where a
-model differs by more than 1 ps. On r15 it passed, with every figure within
+model differs by more than 1 ps. On r17 it passed, with every figure within
 0.001 ps of its model, and a slow model with the clock-to-out tables of
 ``slot0_data[124]`` made 5% longer failed it by 28.6 ps
 (``make handoff-compare-selftest``).
@@ -239,8 +244,8 @@ Scan
 
 ``scan_en`` high selects shift. It must be held low in functional mode, where
 the models assume it, and the SRAMs keep chip and write enable off while it
-is high. The 16 chains were stitched at placement in run r15, and the
-lengths below were traced from r15's final database.
+is high. The 16 chains were stitched at placement in run r17, as in r15, and
+the lengths below were traced from r15's final database.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +283,7 @@ height (16 for VDD, 17 for VSS), and the top level connects to them on M9.
    :header-rows: 1
 
    * - figure
-     - value, r15
+     - value, r17
    * - static drop inside the block, VDD
      - 2.40% (16.8 mV), at the session table
    * - static drop inside the block, VSS
@@ -327,7 +332,7 @@ points them at another run's results folder.
    * - timing models, SS and FF
      - ``build/handoff/wigton_pre_slow.lib``, ``wigton_pre_fast.lib``
      - ``make handoff`` (``handoff/timing_model.tcl``)
-   * - committed abstract and models, held to r15's
+   * - committed abstract and models, held to r17's
      - ``handoff/views/``
      - ``make handoff-views``
    * - pin order
@@ -340,23 +345,23 @@ points them at another run's results folder.
 What is not signed off
 ======================
 
-The block is signed off: run r15's ``make signoff`` ended in SIGNOFF PASS.
+The block is signed off: run r17's ``make signoff`` ended in SIGNOFF PASS.
 What follows rests on an estimate or lies outside what sign-off judged.
 
 - Every path through an SRAM, and so every far-bank read stage, rests on the
   typical-only SRAM timing views and is an estimate. Power and IR drop rest
   on the assumed SRAM power and are estimates too.
 - The SRAMs are black boxes in DRC and LVS. The GDS was traced to the cells'
-  pins, with no device extraction, since the kit has no LVS deck. In r15 the
+  pins, with no device extraction, since the kit has no LVS deck. In r17 the
   DRC deck ran on 130 of the 648 windows of the die.
-- Hold inside the block has 1.4 ps of margin (TT). The session that writes
-  the fast model, on the flow's own SPEF and with no input drivers, read
-  -2.0 ps inside the block, so internal hold depends on the transition of
-  ``clk`` at the pin. Hold inside a block has been seen to read 4 to 6 ps
-  worse in flat timing of a top level than in the block's own sign-off (the
-  sign-off command's closing notes for the kit, at 160,000 cells), which is
-  more than this margin. The top level must time hold flat, with the block's
-  netlist and SPEF and its own clock driver, before tape-out.
+- Hold inside the block keeps +9.4 ps at the least (r17, FF), which covers
+  the 4 to 6 ps that flat timing of a top level has read worse than a block
+  alone (the sign-off command's closing notes for the kit, at 160,000
+  cells). The top level must still time hold flat, with the block's netlist
+  and SPEF and its own clock driver, before tape-out. The session that
+  writes the fast model has no input drivers. It reads every internal hold
+  path at +9.47 ps or more, and the ingress inputs lower (the models carry
+  those as hold arcs for the assumed driver).
 - The models cover the func mode only. Reset arcs are the tool's own, and the
   setup and hold arcs hold for the assumed input driver.
 - The comparison of models and flat timing covers the worst port of each

@@ -7,8 +7,7 @@ Run r15 (release 1.0) signed off with a worst hold slack of +2.40, +1.42 and
 read hold inside a block 4 to 6 ps worse than the block alone, so release
 1.1 keeps at least +6 ps in the block. This run traced the loss on r15's
 databases and judged two ECOs on its routed database. The flow was not run
-from the start, and sign-off was not run on the ECO's database here (run
-r17 does both).
+from the start here (run r17 does that).
 
 Where the margin goes
 ---------------------
@@ -143,5 +142,28 @@ cells swapped for hold      none                  192
 hold buffers added          none                  none
 =========================== ===================== =====================
 
-Not done here: sign-off, the hand-off views and the project checks on this
-database (run r17), and the global route's hold margin.
+The final stage and the hand-off views were then made from this database,
+and ``signoff run --only timing,rebuilt,power,ir`` judged it::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 690 s
+    PASS  clocks       16 of 16 items passed, 1816 s
+    figures: power_mw=158.13 period_ns=0.943 setup_slack_ns=0.021552 hold_slack_ns=0.009435 ...
+    SIGNOFF PARTIAL wigton_pre (not signed off): 11 passed; not run: lock, design, ...
+
+Hold came out at +11.39, +10.69 and +9.44 ps at SS, TT and FF in both modes,
+setup at +21.55 ps, port register skew at 45.0 ps, clock-pin slew at 38.2
+ps and power at 158.13 mW (r15: 158.13 mW, leakage 3.0305 to 3.0300 mW).
+The session that writes the fast model read internal hold at +9.47 ps.
+
+The stage's check on the swapped cells' nets failed as it should on a copy
+of the database with the wire of one swapped flip-flop's output destroyed
+first::
+
+    Error: eco_hold.tcl, 164 eco_hold: 1 faults
+      net _027657_ of g_expander\[0\]...g_entry\[3\].u_entry.q\[50\]$_DFF_P_ has no wires
+
+Not done here: the project checks and the other sign-off checks on this
+database (run r17), and the global route's hold margin. The stage's stop
+on setup was not seen to fail, since no swap on r15's database came within
+40 ps of the worst setup path.

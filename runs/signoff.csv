@@ -25,10 +25,10 @@ wigton_pre,core_area_um2,61222
 wigton_pre,die_area_um2,63508.1
 wigton_pre,excepted_endpoints,356
 wigton_pre,exceptions,18
-wigton_pre,hold_slack_ns,0.001421
+wigton_pre,hold_slack_ns,0.009435
 wigton_pre,max_delays_ns,0.943
 wigton_pre,period_ns,0.943
-wigton_pre,power_mw,158.131
+wigton_pre,power_mw,158.128
 wigton_pre,setup_slack_ns,0.021552
 wigton_pre,synth_cells,98809
 wigton_pre,timed_endpoints,119136

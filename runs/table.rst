@@ -34,6 +34,9 @@ r12b  r12 with ECO clock-cell swaps    GDS       +20.7       n/a          -8.0  
 r13   bounded urgent lane priority     placement +4.7        0            n/a         n/a        n/a   14,662 at synthesis
 r14   r13's RTL, clock fixes, ECO      GDS       +21.6       0            +1.4        0          0; 0  34,922 (57%)
 r15   release 1.0, clean checkout      GDS       +21.6       0            +1.4        0          0; 0  34,922 (57%)
+r16a  hold buffers on r15's database   ECO       +21.6       n/a          +10.0 est.  n/a        n/a   stopped in routing
+r16   hold swaps on r15's database     GDS       +21.6       0            +9.4        0          n/a   34,922 (57%)
+r17   release 1.1, clean checkout      GDS       +21.6       0            +9.4        0          0; 0  34,922 (57%)
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
 Records: r1 (trial synthesis and the context count), r2 (sustained rate and
@@ -48,4 +51,7 @@ clean build through make signoff), r12b (clock-cell swaps in the ECO
 stage, which opened the swapped cells' nets), r13 (the bound on the urgent lane
 priority, to placement), r14 (the bounded priority from a clean build, with
 the clock tree and ECO fixes for r12's clock misses, through make signoff),
-r15 (release 1.0, one make signoff from a clean checkout).
+r15 (release 1.0, one make signoff from a clean checkout), r16 and r16a
+(where the hold margin goes, hold buffers and then threshold-voltage swaps
+on r15's routed database), r17 (release 1.1, one make signoff from a clean
+checkout).

@@ -7,12 +7,20 @@ copy into four 128-bit recirculation slot lanes, with one copy count per
 packet back to the buffer manager. It is one flat ASAP7 block with 21 SRAM
 macros, clocked at 943 ps at the SS corner.
 
-The block is signed off, and this is release 1.0, commit 19bcdb9. Run r15
-cloned that commit into an empty folder and ran one `make signoff`: the
-flow to GDS, the hand-off views and the full sign-off run ended in SIGNOFF
-PASS, with all 28 checks that apply passed and all seven project checks
+The block is signed off, and this is release 1.1, commit 9270649. Run r17
+cloned that commit into an empty folder and ran one `make signoff`: the flow
+to GDS, the hand-off views and the full sign-off run ended in SIGNOFF PASS,
+with all 28 checks that apply passed and all eight project checks
 passed. The `lock` check does not apply in a clone with no locked limits
-beside it, and it passed on the same commit in the working checkout. The commits after 19bcdb9 add only run records and documents.
+beside it. The commits after 9270649 add only run records and documents.
+
+Release 1.1 keeps at least 6 ps of hold slack inside the block, at every
+corner and mode, for flat timing at the chip's top level. It is a physical
+change only: the ECO stage swaps 192 cells of the shortest hold paths to a
+slower threshold voltage, and the RTL, the constraints, the outline, the
+pins and the routing are release 1.0's. Release 1.0 is commit 19bcdb9 (run
+r15). It is rebuilt by cloning that commit into an empty folder and running
+`make signoff` there.
 
 ![routed layout](runs/layout.png)
 
@@ -22,38 +30,41 @@ protocol models `doc/models.rst`. Run records are in `runs/`.
 
 ## Targets and results
 
-Figures are from run r15, release 1.0 (`runs/r15_release_1_0.rst`): the
+Figures are from run r17, release 1.1 (`runs/r17_release_1_1.rst`): the
 sign-off command on the routed database with extracted parasitics, and the
 project's own checks, both run by `make signoff` from a clean checkout of
-commit 19bcdb9. Paths
-through the SRAMs rest on their typical-only timing views, so they are
-estimates.
+commit 9270649. The last column gives release 1.0's figure (run r15) where
+it differs. Paths through the SRAMs rest on their typical-only timing views,
+so they are estimates.
 
-| target | limit | measured (r15) | source |
-| --- | --- | --- | --- |
-| sustained replicas per cycle | at least 4.0 | 4.0 on the RTL and on both netlists | signoff `bench`, `gatesim` |
-| farthest-bank node read | at most 7 cycles | 7 cycles | signoff `goals` |
-| walker read rate, one-node lists | `min(CONTEXTS/8, 1)` = 1 node per cycle | 1.000 at every walker, one group and four groups | bench `test=latency` |
-| urgent lane priority | a waiting walker served within the bound | 118, 156 and 19 cycles against 200, 200 and 100 | bench `test=urgent` |
-| core clock, setup slack, func, SS | 0 or more at 943 ps | +21.6 ps | signoff `slack` |
-| hold slack, func and shift | 0 or more | +1.4 ps (TT) | signoff `slack` |
-| scan shift, setup | 0 or more at 10 ns | +513 ps (SS) | signoff `slack` |
-| farthest-bank return path slack (E4 to E7) | 0 or more | +214.1 ps | `make project-checks` (bank-path) |
-| synthesized cells | about 97,000 planned, at most 194,000 | 98,809 | signoff `size` |
-| outline | 179.28 x 354.24 um die (63,508 um2) | as required | signoff `goals`, `make project-checks` (layout) |
-| starting utilization | 50% | 50.9% at floorplan, 57.0% routed | `make project-checks` (floorplan), signoff `placement` |
-| SLVT share | at most 25% | 13.10% | `make project-checks` (slvt) |
-| pins and layers | M6 west and east, M5 north and south, signals M1 to M7 | as required | `make project-checks` (layout) |
-| reserved M7 tracks | one in three free | kept | `make project-checks` (layout) |
-| static IR drop | at most 3% per rail | VDD 2.40%, VSS 2.19% | signoff `ir` |
-| power, TT, workload | reported | 158.1 mW | signoff `power` |
-| SRAM clock lead, fast corner | 30 to 150 ps | 47.1 ps at the least | `make project-checks` (sram-tap) |
-| clock-pin slew, TT | at most 60 ps | 38.2 ps | signoff `clocks` |
-| port register skew | at most 5% of the period (47.15 ps) | 45.0 ps (SS), 34.6 ps (TT), 29.1 ps (FF) | signoff `clocks` |
-| routing, DRC, LVS | clean | clean | signoff `routing`, `drc`, `lvs` |
-| data slew, capacitance, fanout | the Liberty limits | within | signoff `electrical` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.5%; 96.7% and 100%, with one survivor proved equivalent | signoff `coverage`, `mutants`; `make formal` |
-| hand-off views | built from the final database, committed ones equal | `make handoff handoff-check handoff-compare` pass on r15's database; the committed LEF and Liberty equal the rebuilt ones | `make handoff-*`, signoff `rebuilt` |
+| target | limit | measured (r17) | r15 | source |
+| --- | --- | --- | --- | --- |
+| sustained replicas per cycle | at least 4.0 | 4.0 on the RTL and on both netlists |  | signoff `bench`, `gatesim` |
+| farthest-bank node read | at most 7 cycles | 7 cycles |  | signoff `goals` |
+| walker read rate, one-node lists | `min(CONTEXTS/8, 1)` = 1 node per cycle | 1.000 at every walker, one group and four groups |  | bench `test=latency` |
+| urgent lane priority | a waiting walker served within the bound | 118, 156 and 19 cycles against 200, 200 and 100 |  | bench `test=urgent` |
+| core clock, setup slack, func, SS | 0 or more at 943 ps | +21.6 ps |  | signoff `slack` |
+| hold slack, func and shift | 0 or more | +9.4 ps (FF), +10.7 ps (TT), +11.4 ps (SS) | +2.0, +1.4, +2.4 ps | signoff `slack` |
+| hold margin in the block | at least 6 ps at every corner and mode, for flat top-level timing | +9.4 ps | +1.4 ps | signoff `slack` |
+| internal hold, fast model's session | 0 or more | +9.47 ps | +2.03 ps | `make project-checks` (hold-model) |
+| cost of the hold margin | reported | 192 cells swapped to a slower threshold voltage, no buffers, cell area and utilization unchanged | | `flow/eco_hold.tcl` |
+| scan shift, setup | 0 or more at 10 ns | +513 ps (SS) |  | signoff `slack` |
+| farthest-bank return path slack (E4 to E7) | 0 or more | +214.1 ps |  | `make project-checks` (bank-path) |
+| synthesized cells | about 97,000 planned, at most 194,000 | 98,809 |  | signoff `size` |
+| outline | 179.28 x 354.24 um die (63,508 um2) | as required |  | signoff `goals`, `make project-checks` (layout) |
+| starting utilization | 50% | 50.9% at floorplan, 57.0% routed |  | `make project-checks` (floorplan), signoff `placement` |
+| SLVT share | at most 25% | 13.10% |  | `make project-checks` (slvt) |
+| pins and layers | M6 west and east, M5 north and south, signals M1 to M7 | as required |  | `make project-checks` (layout) |
+| reserved M7 tracks | one in three free | kept |  | `make project-checks` (layout) |
+| static IR drop | at most 3% per rail | VDD 2.40%, VSS 2.19% |  | signoff `ir` |
+| power, TT, workload | reported | 158.1 mW |  | signoff `power` |
+| SRAM clock lead, fast corner | 30 to 150 ps | 47.1 ps at the least |  | `make project-checks` (sram-tap) |
+| clock-pin slew, TT | at most 60 ps | 38.2 ps |  | signoff `clocks` |
+| port register skew | at most 5% of the period (47.15 ps) | 45.0 ps (SS), 34.6 ps (TT), 29.1 ps (FF) |  | signoff `clocks` |
+| routing, DRC, LVS | clean | clean |  | signoff `routing`, `drc`, `lvs` |
+| data slew, capacitance, fanout | the Liberty limits | within |  | signoff `electrical` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.5%; 96.7% and 100%, with one survivor proved equivalent |  | signoff `coverage`, `mutants`; `make formal` |
+| hand-off views | built from the final database, committed ones equal | `make handoff handoff-check handoff-compare` pass on r17's database; the committed LEF and Liberty equal the rebuilt ones |  | `make handoff-*`, signoff `rebuilt` |
 
 ## Tools
 
@@ -72,7 +83,7 @@ Debian package `rumur`.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make synth floorplan place cts route eco final` | the flow, stage by stage, under `build/wigton_pre`; a stage reruns only when its inputs' contents change |
 | `make check-floorplan` | the floorplan targets on the placed database |
-| `make project-checks` | the project's own checks on the final layout: utilization, layout, SLVT share, far-bank return path, SRAM clock lead, four-state reset simulation, scan shift simulation |
+| `make project-checks` | the project's own checks on the final layout: utilization, layout, SLVT share, far-bank return path, SRAM clock lead, four-state reset simulation, scan shift simulation, internal hold in the fast model's session |
 | `make project-checks-selftest` | each of those checks on a broken input, where it must fail |
 | `make handoff handoff-check` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under `build/handoff`, and their check |
 | `make handoff-compare handoff-compare-selftest` | the worst port of each interface in flat timing against the Liberty models, one corner a session, and the comparison on a model with one output scaled, where it must fail |
@@ -97,7 +108,7 @@ settings and hooks (`flow/config.mk` and one settings file a stage):
 | placement | `flow/place.mk`, `scan_stitch.tcl` | 16 scan chains stitched by location, 20% slew and capacitance margins, a fanout limit of 24 |
 | clock tree | `flow/cts.mk`, `pre_cts.tcl`, `cts_tap.tcl`, `clock_fix.tcl`, `sram_clock_tap.tcl` | the register tree with the SRAMs parked; slow leaf nets split and late port registers' clock paths sped up; the SRAMs tapped 30 to 150 ps ahead of the registers; repair at both corners with the sign-off SDC read again |
 | route | `flow/route.mk`, `pre_grt.tcl` | layer adjustments off M2 and M3, repair at global route, detailed route |
-| ECO | `flow/eco_extract.tcl`, `eco.tcl`, `eco_clock.tcl` | extraction in a session of its own; threshold-voltage swaps for setup, slew and capacitance; swaps of a late port register's clock path in a session without the router |
+| ECO | `flow/eco_extract.tcl`, `eco.tcl`, `eco_clock.tcl`, `eco_hold.tcl`, `eco_corners.tcl` | extraction in a session of its own; threshold-voltage swaps for setup, slew and capacitance; swaps of a late port register's clock path; swaps of the shortest hold paths to a slower threshold voltage, to 10 ps at SS, TT and FF; all in sessions without the router |
 | final | `flow/pre_final.tcl` | fill, the final report, GDS |
 
 ## Status
@@ -118,6 +129,18 @@ a fourth `test=urgent` case, which holds two urgent walkers to taking turns
 on a lane, and it caught the two mutants of the urgent arbiter that
 survived r14's bench.
 
+Release 1.1 puts the hold margin in the block (runs/r16, runs/r17). Run
+r15's worst hold paths are scan hops from one unit's gated clock branch into
+another's. Routing the clock took 16 to 20 ps from the 50 worst of them
+against the global route's estimate, and the ECO stage's clock swaps for a
+late port register took the last 9 to 29 ps from three. A new step of the
+ECO stage (`flow/eco_hold.tcl`) reads the extracted database at SS, TT and
+FF together and swaps one cell of each path under 10 ps, most often the
+launching flip-flop, to a slower threshold voltage where setup allows. Hold
+buffers were tried first, and their incremental detailed routing went over
+the whole die again at 46 GB. The project check `hold-model` holds internal
+hold in the fast model's session at 0 ps or more.
+
 `signoff/pending` is empty. Open items and known weaknesses:
 
 - One mutant survives the bench (bit 0 of the walker's free count forced
@@ -125,26 +148,39 @@ survived r14's bench.
   by k-induction at 6, 8 and 12 contexts, with the hub and the expander
   replaced by the specification's rules for them (doc/models.rst, Walker
   mutant proof). The proof runs outside CI.
-- Hold has little margin: +1.4 ps at TT, +2.0 ps at FF (r15), on a scan
-  input of a walker. The session that writes the fast model (the flow's
-  own SPEF, and constraints without the input drivers) reads -2.0 ps inside
-  the block, so internal hold depends on the clock's transition at the pin.
-  Hold inside a block has been seen to read 4 to 6 ps worse in flat timing
-  of a top level (the sign-off command's closing notes for the kit), so
-  the integration note asks the top level to time hold flat before
-  tape-out.
+- The global route's estimate reads hold on the worst scan hops 16 to 20
+  ps better than the routed database (runs/r16), so the 15 ps repair margin
+  of the clock tree and global route stages leaves little after routing.
+  Raising it re-routes the whole block, which release 1.1 does not do: the
+  ECO stage keeps the margin on the extracted database instead.
+- The ECO stage's clock swaps for late port registers (`flow/eco_clock.tcl`)
+  guard hold only against 0 ps at the slow and fast corners. The hold step
+  after them reads all three corners.
+- Two endpoints stay under the ECO's 10 ps aim, at +9.4 and +9.6 ps (FF),
+  since their launching flip-flops were swapped already and nothing else
+  lies on the hop. Both are above the 6 ps target.
+- The hold step's stop on setup (a swap that takes setup under 10 ps) was
+  not seen to fail, since no swap on this database came near the worst
+  setup path; its check on the swapped cells' wires failed as it should on
+  a database with one such wire destroyed (runs/r16).
+- The fast model's session, with no input drivers, reads ingress inputs at
+  +0.4 ps at the least (r17); the model carries them as hold arcs for the
+  assumed driver. Hold inside a block has been seen to read 4 to 6 ps worse
+  in flat timing of a top level (the sign-off command's closing notes for
+  the kit), so the integration note still asks the top level to time hold
+  flat before tape-out.
 - The E2 and E5 stations are not held in the central band (review row S11):
   no fence places them, and the placer puts many in the quadrant channels.
-  Routing is clean and the far bank's return path has +214.1 ps (r15).
+  Routing is clean and the far bank's return path has +214.1 ps (r17).
 - The planned size, corrected after trial synthesis, is about 97,000
   cells; the queues, not the walk contexts, set it (runs/r1).
 - The pipeline protocol model completes only at a reduced latency
   (doc/models.rst).
 - No constraint limits clock-path slew (`set_max_transition -clock_path`);
   the clock tree stage holds it against its own estimates, and sign-off's
-  `clocks` check judges it (38.2 ps at TT in r15).
+  `clocks` check judges it (38.2 ps at TT in r17).
 - The flow runs at 12 threads (`FLOW_CORES`, part of each stage's key);
-  detailed routing peaked at 44.9 GB with jemalloc in r14 and r15.
+  detailed routing peaked at 44.9 GB with jemalloc in r17.
 - Paths through the SRAMs, power and IR drop rest on typical-only SRAM
   views and the specification's SRAM power, and are estimates. The DRC deck
   ran on 130 of the die's 648 windows.
