@@ -229,15 +229,15 @@ within 943 ps of the pin.
      - while asserted
    * - ``rst_n``
      - 32 ``clk`` cycles (30.2 ns), both clocks running
-     - ``ing0_ready`` and ``ing1_ready`` fall at once, valid outputs are 0 from the fourth ``clk`` edge
+     - ``ing0_ready`` and ``ing1_ready`` fall at once, and valid outputs are 0 at the fourth ``clk`` edge after the assertion and later
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles (20 ns), both clocks running
-     - ``reg_ack`` is 0 from the fourth ``cfg_clk`` edge
+     - ``reg_ack`` is 0 at the fourth ``cfg_clk`` edge after the assertion and later
 
 After a core reset no descriptor is accepted until the host sets the
-traffic-enable bit through the register port. The effect of each reset on
-traffic and on a register transfer in progress is given in the Wigton-PRE
-interface (Resets).
+traffic-enable bit through the register port. The Wigton-PRE interface gives
+the output values during a reset (Ports) and the effect of each reset on
+traffic and on a register transfer in progress (Resets).
 
 Scan
 ====

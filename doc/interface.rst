@@ -41,8 +41,9 @@ port                     dir   width  clock   meaning
 ======================== ===== ====== ======= ==========================================
 
 Every input and output is sampled or launched at the rising edge of its clock.
-``valid`` outputs and ``reg_ack`` are 0 from the fourth rising edge of their
-clock after their reset is asserted until it is released.
+``valid`` outputs and ``reg_ack`` are 0 at the fourth rising edge of their
+clock after their reset is asserted and later, until it is released, so the
+last transfer can come at the third.
 
 Descriptor ports
 ================
@@ -99,11 +100,15 @@ A transfer is a four-phase handshake on ``cfg_clk``:
    sees ``reg_ack`` low.
 
 ``reg_rdata`` is 0 while ``reg_ack`` is 0, and 0 during the acknowledge of
-a write. The block takes no transfer while either domain is in reset. A
-transfer that the core completed just before ``rst_n`` fell can still be
-acknowledged during the core reset, within three ``cfg_clk`` cycles of the
-fall, because the acknowledge crosses a synchronizer. Every other transfer is
-acknowledged only when both domains are out of reset.
+a write. Outside resets, at the rated clocks, ``reg_ack`` rises within 8
+``cfg_clk`` cycles of ``reg_req`` and falls within 4 cycles of ``reg_req``
+falling.
+
+The block takes no transfer while either domain is in reset. A transfer that
+the core completed just before ``rst_n`` fell can still be acknowledged during
+the core reset, at one of the first three rising edges of ``cfg_clk`` after
+``rst_n`` falls, because the acknowledge crosses a synchronizer. Every other
+transfer is acknowledged only when both domains are out of reset.
 
 Register map
 ------------
@@ -130,8 +135,10 @@ address         register                   access meaning
 The four counters are 16 bits wide, stop at 0xFFFF, and are cleared by a
 core reset. GROUP_ERRORS counts only lookups of descriptors with
 ``group_valid`` set. A walk whose node 2,047 has ``last`` set ends normally
-and is not counted in HOP_LIMITS. Unused bits read 0 and ignore writes. Other addresses are
-acknowledged, ignore writes and read 0.
+and is not counted in HOP_LIMITS. A node 2,047 with bad parity is counted in
+NODE_ERRORS only. A counter read requested after a packet's count includes
+that packet's events. Unused bits read 0 and ignore writes. Other addresses
+are acknowledged, ignore writes and read 0.
 
 Table entries
 -------------
@@ -179,7 +186,7 @@ Where requests meet
    * - Low word written, then a high word of another table
      - The staging register is shared, so the commit uses the last low word written.
    * - Core reset during a transfer
-     - The transfer is completed after the core reset, with the same result as without the reset.
+     - The transfer is performed again after the core reset and acknowledged then, so a read returns the state after the reset. A transfer acknowledged during the core reset (Transfers) is not repeated.
    * - Configuration reset during a transfer
      - The transfer is abandoned and may or may not have taken effect. The host repeats it.
 
@@ -197,17 +204,25 @@ To unlink a node and reuse it, the host:
 Drain busy is 1 from the DRAIN write until every descriptor accepted before
 that write has ended its walk, wherever it was waiting: in a skid buffer, in
 lookup, in a walker queue or in a walk context. A DRAIN write while drain busy
-is 1 extends the wait to every descriptor accepted up to that write. A walk
-that has ended reads no more nodes, though its copies may still be leaving.
+is 1 extends the wait to every descriptor accepted until the walks of the
+earlier marker have ended. A STATUS read requested after every covered packet
+has sent its count reads drain busy 0. A walk that has ended reads no more
+nodes, though its copies may still be leaving.
 
 Resets
 ======
 
-=============================== =============================================================
-event                           effect
-=============================== =============================================================
-``rst_n`` low (core reset)      ``ingN_ready`` falls at once; every packet without a count is lost, and so is every replica not yet sent; counts already sent stand; the traffic-enable bit and the status counters clear; tables keep their contents; a register transfer in progress waits and completes after the reset
-``cfg_rst_n`` low               ``reg_ack`` falls; a transfer in progress is abandoned; traffic continues
-minimum length                  ``rst_n`` low for 32 ``clk`` cycles; ``cfg_rst_n`` low for 4 ``cfg_clk`` cycles; both clocks running
-after a core reset              the host sets traffic enable before descriptors are accepted
-=============================== =============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event
+     - effect
+   * - ``rst_n`` low (core reset)
+     - ``ingN_ready`` falls at once. Every packet without a count is lost, and so is every replica not yet sent. Replicas of a packet without a count may already have been sent. Counts already sent stand. The traffic-enable bit, drain busy and the status counters clear, and the tables keep their contents. A register transfer in progress is performed again after the reset (Where requests meet).
+   * - ``cfg_rst_n`` low
+     - ``reg_ack`` falls as given under Ports, and a transfer in progress is abandoned. Traffic continues, and the status counters keep their values.
+   * - minimum length
+     - ``rst_n`` low for 32 ``clk`` cycles and ``cfg_rst_n`` low for 4 ``cfg_clk`` cycles, with both clocks running.
+   * - after a core reset
+     - The host sets traffic enable before descriptors are accepted.

@@ -159,8 +159,8 @@ walk_pipeline   priority rotation          refused read not granted within four 
 Decisions
 =========
 
-The specification is silent on these points, and the models take the
-following choices. The RTL must do the same or stay within them.
+The models take the following choices where the rules that they check allow
+more than one. The RTL must do the same or stay within them.
 
 #. A context restarted in the cycle its walk ends does not take the
    returning context's priority for the request slot. Its first read competes
@@ -192,6 +192,7 @@ following choices. The RTL must do the same or stay within them.
 #. A drain marker written while drain busy is set is held as pending. The
    epoch changes once every walk of the older epoch has ended, so the
    extended drain also waits for packets accepted after the second marker.
+   The Wigton-PRE interface states this rule (Table updates under traffic).
 
 The pipeline model also shows that a refused read is always sent again
 exactly one period later, without the conditions that the specification

@@ -115,8 +115,8 @@ is set and the entry is valid with good parity. It ends after a node whose
 nodes. A node with bad parity makes no copies. The node that reaches the hop
 limit makes its copies, and the walk ends there even if ``last`` is clear. A
 packet with ``group_valid`` clear, an invalid entry or an entry with bad
-parity has no walk, and gets only its mirror copy, if any. Each such event is
-counted in a status register (interface document, status registers).
+parity has no walk, and gets only its mirror copy, if any. An entry with bad
+parity is counted in GROUP_ERRORS when ``group_valid`` is set.
 
 The hop limit makes the largest count 2,047 x 32 + 1 = 65,505, which fits
 the 16-bit count.
@@ -168,7 +168,8 @@ The block keeps these orders:
 
 * Within a packet, copies to one lane leave in list order.
 * Copies of two packets of the same group to one egress port leave in the
-  packets' arrival order.
+  packets' arrival order. Mirror copies are included, and a descriptor with
+  ``group_valid`` clear counts as one of the group in its ``group`` field.
 * Arrival order is the order in which descriptors are accepted. When both
   ports accept in the same cycle, ``ing0`` is first.
 
@@ -355,8 +356,8 @@ to the drain register marks every descriptor accepted so far. The drain-busy
 status bit is set until each marked packet has ended its walk, including
 packets still in the skid buffers, in lookup or in the walker queues. The host
 unlinks the node, writes the marker, polls until drain-busy is clear, and then
-reuses the node. A marker written while drain-busy is set extends the drain to
-every descriptor accepted up to that write.
+reuses the node. A marker written while drain-busy is set extends the drain
+as the Wigton-PRE interface gives (Table updates under traffic).
 
 Clocks and resets
 =================
@@ -369,6 +370,8 @@ configuration ``cfg_clk`` 5.0 ns, asynchronous  10 ns
 ============= =========== ===================== ======
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode.
+``cfg_clk`` may stop between transfers outside either reset. Traffic does not
+use it.
 
 Both resets are active low and asserted asynchronously. Each is taken through
 a reset synchronizer in its own domain (two flip-flops with asynchronous
@@ -389,12 +392,13 @@ through the synchronizer's first asynchronous clear, without waiting for a
 clock edge. They stay low until the host sets the traffic-enable bit again.
 A core reset alone loses every packet that has not yet received its count,
 every replica not yet sent, including those of packets whose count has left,
-and the registered slot credits. Valid outputs are 0 from the fourth rising
-edge of ``clk`` after ``rst_n`` falls. The
-tables keep their contents. The buffer manager must treat every handle that
-has no count at a core reset as lost. A register-port transfer that the core
-reset cuts is completed after the reset with the same result, and the sticky
-core-reset bit on the configuration side records that the core was reset.
+and the registered slot credits. Valid outputs are cleared as the
+Wigton-PRE interface gives (Ports). The tables keep their contents. The
+buffer manager must treat every handle that has no count at a core reset as
+lost, although replicas of it may already have been sent. A register-port
+transfer that the core reset cuts is performed again after the reset
+(Wigton-PRE interface, Where requests meet), and the sticky core-reset bit on
+the configuration side records that the core was reset.
 
 A configuration reset
 ---------------------
@@ -691,7 +695,8 @@ so does ``T``. The E4 hold at the slow corner then binds first: a tap with
 ``T`` = 126 ps at the fast corner missed it by 121 ps (run r7), while 76 ps
 met it (run r9). On the routed clock nets ``T`` came out up to 20 ps below the
 estimate that the tree was built on (run r9, 24.8 ps at one bank). The tree
-therefore aims at ``T`` = 65 ps at the fast corner, within 10 ps.
+therefore aims at ``T`` = 62 ps at the fast corner and keeps each tap within
+12 ps of it.
 
 Size
 ----
