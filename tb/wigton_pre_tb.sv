@@ -76,6 +76,7 @@ module wigton_pre_tb;
   longint cycle;
   int core_low_edges;
   bit core_judging;
+  bit ready_while_off;
   int enable_state;
   bit accepted_now[2];
   bit credit_before[4];
@@ -133,6 +134,8 @@ module wigton_pre_tb;
   bit tight_transfers;
   realtime transfer_end;
   bit [15:0] idle_addresses[$];
+  bit ack_watch;
+  bit ack_watched;
 
   // table images
   bit [11:0] lane_groups[11];
@@ -179,6 +182,9 @@ module wigton_pre_tb;
       "backlog": test_backlog();
       "drain": test_drain();
       "urgent": test_urgent();
+      "rates_even": test_rates(0);
+      "rates_uneven": test_rates(1);
+      "rates_mixed": test_rates(2);
       default: begin
         $display("BENCH FAIL: no test named %s", test);
         $finish;
@@ -210,6 +216,7 @@ module wigton_pre_tb;
     cycle = 0;
     core_low_edges = 0;
     core_judging = 1'b0;
+    ready_while_off = 1'b0;
     enable_state = OFF;
     max_overrun = 0;
     accepted_total = 0;
@@ -257,6 +264,8 @@ module wigton_pre_tb;
     rdata_before = '0;
     tight_transfers = 1'b0;
     transfer_end = -1.0;
+    ack_watch = 1'b0;
+    ack_watched = 1'b0;
     foreach (row_image[t, r]) begin
       row_image[t][r] = '0;
       row_dirty[t][r] = 1'b0;
@@ -329,8 +338,13 @@ module wigton_pre_tb;
     if (core_judging) begin
       if (!rst_n && (ing0_ready || ing1_ready))
         fail("ingN_ready high at a clock edge while rst_n is low");
-      if (rst_n && enable_state == OFF && (ing0_ready || ing1_ready))
-        fail("ingN_ready high while the traffic-enable bit is clear");
+      // one message for each run of such cycles
+      if (rst_n && enable_state == OFF && (ing0_ready || ing1_ready)) begin
+        if (!ready_while_off) fail("ingN_ready high while the traffic-enable bit is clear");
+        ready_while_off = 1'b1;
+      end else begin
+        ready_while_off = 1'b0;
+      end
       if (core_low_edges >= 5 && (slot_valid != 0 || cnt0_valid || cnt1_valid))
         fail("valid output high while the core is in reset");
 
@@ -407,6 +421,10 @@ module wigton_pre_tb;
 
   always @(negedge cfg_rst_n) begin
     reset_seen = 1'b1;
+  end
+
+  always @(posedge reg_ack) begin
+    if (ack_watch) ack_watched = 1'b1;
   end
 
   // configuration clock monitor
@@ -881,7 +899,7 @@ module wigton_pre_tb;
     int ready_cycles;
     real rate;
     real traffic_start_ns;
-    max_cycles = 12000;
+    max_cycles = 60000;
     start_clean();
 
     // one port on each lane and no ingress-port pruning, so every node loads the lanes evenly
@@ -918,6 +936,182 @@ module wigton_pre_tb;
     finish_test();
   endtask
 
+  // a random number of ports on every lane, from fewest to most
+  function automatic bit [31:0] lane_ports(int fewest, int most);
+    bit [31:0] ports;
+    bit [4:0] port;
+    int wanted;
+    ports = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      wanted = $urandom_range(most, fewest);
+      while (wanted > 0) begin
+        port = {3'($urandom), 2'(lane)};
+        if (!ports[port]) begin
+          ports[port] = 1'b1;
+          wanted--;
+        end
+      end
+    end
+    return ports;
+  endfunction
+
+  // the same random number of ports on every lane
+  function automatic bit [31:0] even_lane_ports(int fewest, int most);
+    bit [31:0] ports;
+    bit [4:0] port;
+    int count;
+    int wanted;
+    ports = '0;
+    count = $urandom_range(most, fewest);
+    for (int lane = 0; lane < 4; lane++) begin
+      wanted = count;
+      while (wanted > 0) begin
+        port = {3'($urandom), 2'(lane)};
+        if (!ports[port]) begin
+          ports[port] = 1'b1;
+          wanted--;
+        end
+      end
+    end
+    return ports;
+  endfunction
+
+  // a node pointer that no table write has used yet
+  function automatic bit [11:0] random_free_pointer(ref bit taken[bit [11:0]]);
+    bit [11:0] pointer;
+    bit [63:0] value;
+    do pointer = 12'($urandom);
+    while (taken.exists(pointer) || sb.model.entry_at(node_address(pointer), value));
+    taken[pointer] = 1'b1;
+    return pointer;
+  endfunction
+
+  // Lists of one to three nodes at random pointers, with a random number of ports on every lane,
+  // so the lanes load unevenly from node to node. The specification (Throughput) gives four
+  // replicas per cycle for such packets, measured here after the walker queues have filled.
+  task automatic random_workload(bit even);
+    bit taken[bit [11:0]];
+    bit [11:0] slots[$];
+    bit [11:0] groups[$];
+    bit [11:0] pointers[$];
+    bit [11:0] group;
+    longint window_start;
+    longint replicas_start;
+    longint lane_start[4];
+    longint window_replicas;
+    longint window_cycles;
+    int ready_cycles;
+    int length;
+    int nodes;
+    int per_walker[4];
+    bit [31:0] ports;
+    bit prune_off;
+    real lane_load[4];
+    real heaviest;
+    real rate;
+    longint busiest;
+
+    for (int walker = 0; walker < 4; walker++)
+      for (int row = 'h90; row < 'h98; row++)
+        for (int position = 0; position < 4; position++) slots.push_back(group_at(walker, row, position));
+    slots.shuffle();
+    foreach (per_walker[w]) per_walker[w] = 0;
+    foreach (lane_load[lane]) lane_load[lane] = 0.0;
+    nodes = 0;
+    tight_transfers = 1'b1;
+    for (int g = 0; g < 96; g++) begin
+      group = slots[g];
+      groups.push_back(group);
+      per_walker[walker_of(group)]++;
+      length = $urandom_range(3, 1);
+      pointers.delete();
+      for (int i = 0; i < length; i++) pointers.push_back(random_free_pointer(taken));
+      for (int i = 0; i < length; i++) begin
+        ports = even ? even_lane_ports(1, 3) : lane_ports(1, 3);
+        prune_off = 1'(nodes % 2);
+        set_node(pointers[i], make_node(i < length - 1 ? pointers[i + 1] : 12'($urandom), i == length - 1, 16'($urandom),
+                                        ports, prune_off));
+        for (int port = 0; port < 32; port++)
+          if (ports[port]) lane_load[port % 4] += prune_off ? 1.0 / 96.0 : 31.0 / (32.0 * 96.0);
+        nodes++;
+      end
+      stage_group(group, make_group_entry(pointers[0], 1'b1, 1'($urandom)));
+    end
+    flush_groups();
+    tight_transfers = 1'b0;
+    $display("random workload: 96 groups, walkers 0 to 3 hold %0d %0d %0d %0d, %0d nodes",
+             per_walker[0], per_walker[1], per_walker[2], per_walker[3], nodes);
+
+    // the lane with the most copies per packet bounds the long-run rate of any design
+    heaviest = 0.0;
+    foreach (lane_load[lane]) if (lane_load[lane] > heaviest) heaviest = lane_load[lane];
+    $display("random workload: mean copies per packet on lanes 0 to 3: %0.3f %0.3f %0.3f %0.3f, long-run bound %0.3f replicas per cycle",
+             lane_load[0], lane_load[1], lane_load[2], lane_load[3],
+             (lane_load[0] + lane_load[1] + lane_load[2] + lane_load[3]) / heaviest);
+
+    // both ports valid in every cycle, every credit high
+    balanced = 1'b0;
+    mirror_percent = 0;
+    excl_percent = 0;
+    set_credits(CREDIT_HIGH);
+    port_groups[0].delete();
+    port_groups[1].delete();
+    foreach (groups[i]) begin
+      port_groups[0].push_back(groups[i]);
+      port_groups[1].push_back(groups[i]);
+    end
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(1500);
+
+    window_start = cycle;
+    replicas_start = sb.replicas;
+    for (int lane = 0; lane < 4; lane++) lane_start[lane] = lane_total[lane];
+    ready_cycles = 0;
+    for (int i = 0; i < 4000; i++) begin
+      @(posedge clk);
+      if (ing0_ready) ready_cycles++;
+    end
+    window_replicas = sb.replicas - replicas_start;
+    window_cycles = cycle - window_start;
+    rate = real'(window_replicas) / real'(window_cycles);
+    $display("random workload: ready high in %0d of %0d cycles", ready_cycles, window_cycles);
+    $display("random workload: replicas per lane in the window: %0d %0d %0d %0d", lane_total[0] - lane_start[0],
+             lane_total[1] - lane_start[1], lane_total[2] - lane_start[2], lane_total[3] - lane_start[3]);
+    busiest = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_total[lane] - lane_start[lane] > busiest) busiest = lane_total[lane] - lane_start[lane];
+    if (even) begin
+      $display("FIGURE random_even_replicas_per_cycle %0.3f", rate);
+      if (window_replicas < 4 * window_cycles)
+        fail($sformatf("random workload, even lanes: %0d replicas in %0d cycles, %0.3f replicas per cycle, below 4.0",
+                       window_replicas, window_cycles, rate));
+    end else begin
+      // lanes with unequal shares: the busiest lane must send in every cycle
+      $display("FIGURE random_replicas_per_cycle %0.3f", rate);
+      $display("FIGURE random_busiest_lane_per_cycle %0.3f", real'(busiest) / real'(window_cycles));
+      if (busiest < window_cycles)
+        fail($sformatf("random workload: the busiest lane sent %0d replicas in %0d cycles, %0.3f replicas per cycle in all",
+                       busiest, window_cycles, rate));
+    end
+    stop_traffic();
+    quiesce(6000);
+    expect_counters("random workload");
+  endtask
+
+  // the sustained rates that the bench's own runs leave out
+  task automatic test_rates(int which);
+    max_cycles = 60000;
+    start_clean();
+    enable_traffic();
+    case (which)
+      0: random_workload(1'b1);
+      1: random_workload(1'b0);
+      default: mixed_read_rate(1);
+    endcase
+    finish_test();
+  endtask
+
   // node read latency of every bank, seen from the slot ports
   task automatic test_latency();
     bit [11:0] pointers[17];
@@ -927,7 +1121,7 @@ module wigton_pre_tb;
     longint interval;
     int latency[16];
     int far;
-    max_cycles = 14000;
+    max_cycles = 24000;
     start_clean();
     for (int i = 0; i < 17; i++) pointers[i] = {8'(8'h30 + i), 4'(i % 16)};
     for (int i = 0; i < 17; i++) set_node(pointers[i], make_node(i < 16 ? pointers[i + 1] : 12'h000, i == 16, 16'(i), 32'h1 << (4 * (i % 8) + 2), 1'b0));
@@ -969,6 +1163,60 @@ module wigton_pre_tb;
     $display("FIGURE far_bank_latency_cycles %0d", far);
     walker_read_rate();
     finish_test();
+  endtask
+
+  // Lists of one to four nodes in consecutive banks, one copy a node on lane (position + length)
+  // mod 4 and prune-off set, so the lanes stay ahead of the walker and no read is refused. Both
+  // ports offer packets of these groups in every cycle, and the copies leaving in the window count
+  // the nodes read.
+  task automatic mixed_read_rate(int walker);
+    bit [11:0] groups[4];
+    bit [11:0] pointer;
+    int bank;
+    longint window_start;
+    longint replicas_start;
+    longint window_replicas;
+    longint window_cycles;
+    real rate;
+    bank = 0;
+    for (int length = 1; length <= 4; length++) begin
+      for (int position = 0; position < length; position++) begin
+        pointer = {8'h60, 4'(bank + position)};
+        set_node(pointer, make_node(position < length - 1 ? {8'h60, 4'(bank + position + 1)} : 12'h0, position == length - 1,
+                                    16'h6000 + 16'(bank + position), 32'h1 << {3'($urandom), 2'((position + length) % 4)}, 1'b1));
+      end
+      groups[length - 1] = group_at(walker, 'h62, length - 1);
+      stage_group(groups[length - 1], make_group_entry({8'h60, 4'(bank)}, 1'b1, 1'b0));
+      bank += length;
+    end
+    flush_groups();
+
+    set_credits(CREDIT_HIGH);
+    port_groups[0].delete();
+    port_groups[1].delete();
+    foreach (groups[i]) begin
+      port_groups[0].push_back(groups[i]);
+      port_groups[1].push_back(groups[i]);
+    end
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(600);
+    window_start = cycle;
+    replicas_start = sb.replicas;
+    wait_cycles(12000);
+    window_replicas = sb.replicas - replicas_start;
+    window_cycles = cycle - window_start;
+    rate = real'(window_replicas) / real'(window_cycles);
+    $display("FIGURE walker%0d_mixed_nodes_per_cycle %0.4f", walker, rate);
+    // the copies held between the node read and the slot port differ by a
+    // few at the two ends of the window, so 0.1% of the window is allowed
+    if (window_replicas * 8000 < window_cycles * 999 * (CONTEXTS < 8 ? CONTEXTS : 8))
+      fail($sformatf("walker %0d, lists of 1 to 4 nodes: %0d nodes in %0d cycles, %0.4f node per cycle, expected %0.3f",
+                     walker, window_replicas, window_cycles, rate, CONTEXTS < 8 ? real'(CONTEXTS) / 8.0 : 1.0));
+    stop_traffic();
+    port_groups[0].delete();
+    port_groups[1].delete();
+    quiesce(4000);
   endtask
 
   // A walker reads min(CONTEXTS/8, 1) node a cycle (specification, Throughput), since each
@@ -1964,7 +2212,7 @@ module wigton_pre_tb;
     bit [31:0] last_handle;
     desc_t desc;
     bit ok;
-    max_cycles = 16000;
+    max_cycles = 24000;
 
     // random state first, then both resets at their minimum length
     rst_n = 1'b1;
@@ -2099,7 +2347,112 @@ module wigton_pre_tb;
     wait_cycles(300);
     request_in_cfg_reset();
     wait_cycles(300);
+    requests_in_cfg_reset();
     finish_test();
+  endtask
+
+  localparam int EARLY_DROP_FIRST = 0;
+  localparam int EARLY_DROP_SECOND = 1;
+  localparam int LATE_DROP_SECOND = 2;
+
+  // Requests raised after cfg_rst_n falls, with traffic enable clear: a CONTROL write, a low word
+  // into the staging register, and high words to a node and to a group row. Each is presented
+  // before the first rising edge of the reset or first sampled at the second, and dropped before
+  // the release. None may take effect or be acknowledged.
+  task automatic requests_in_cfg_reset();
+    bit [11:0] target;
+    bit [11:0] committed;
+    bit [15:0] row_address;
+    bit [31:0] data;
+    stop_traffic();
+    set_credits(CREDIT_HIGH);
+    quiesce(4000);
+    reg_write(CONTROL, 32'h0);
+    target = new_node_pointer();
+    committed = new_node_pointer();
+    row_address = group_address(2, 'hA6);
+    for (int timing = EARLY_DROP_FIRST; timing <= LATE_DROP_SECOND; timing++) begin
+      request_in_reset(timing, CONTROL, 32'h1);
+      reg_read(CONTROL, data);
+      if (data != 0) begin
+        fail($sformatf("CONTROL reads %h after a write presented in a configuration reset", data));
+        reg_write(CONTROL, 32'h0);
+      end
+
+      // the staging register keeps its word, so a commit alone uses it
+      write_entry(node_address(target), {$urandom, $urandom});
+      request_in_reset(timing, node_address(committed), $urandom);
+      reg_write(node_address(committed) | 16'h1, $urandom);
+      check_entry(node_address(committed));
+
+      write_entry(node_address(target), {$urandom, $urandom});
+      request_in_reset(timing, node_address(target) | 16'h1, ~table_word(node_address(target) | 16'h1));
+      check_entry(node_address(target));
+
+      row_image[2]['hA6] = {$urandom, $urandom};
+      write_entry(row_address, row_image[2]['hA6]);
+      request_in_reset(timing, row_address | 16'h1, ~table_word(row_address | 16'h1));
+      check_entry(row_address);
+    end
+
+    // ordinary transfers and traffic afterwards
+    expect_read(CONTROL, 32'h0);
+    enable_traffic();
+    expect_read(CONTROL, 32'h1);
+    set_credits(CREDIT_RANDOM);
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(300);
+  endtask
+
+  task automatic request_in_reset(int timing, bit [15:0] address, bit [31:0] data);
+    int edges;
+    $display("write of %h to %h in a configuration reset, %s", data, address,
+             timing == EARLY_DROP_FIRST ? "before the first edge, dropped after it" :
+             timing == EARLY_DROP_SECOND ? "before the first edge, dropped after the second" :
+             "first sampled at the second edge");
+    while (reg_busy) @(posedge cfg_clk);
+    reg_busy = 1'b1;
+    @(posedge cfg_clk);
+    #(1.3);
+    ack_watched = 1'b0;
+    ack_watch = 1'b1;
+    cfg_rst_n = 1'b0;
+    if (timing != LATE_DROP_SECOND) begin
+      #(0.5);
+      reg_addr = address;
+      reg_we = 1'b1;
+      reg_wdata = data;
+      reg_req = 1'b1;
+    end
+    @(posedge cfg_clk);
+    edges = 1;
+    #(cfg_drive_ns);
+    if (timing == LATE_DROP_SECOND) begin
+      reg_addr = address;
+      reg_we = 1'b1;
+      reg_wdata = data;
+      reg_req = 1'b1;
+    end else if (timing == EARLY_DROP_FIRST) begin
+      reg_req = 1'b0;
+    end
+    if (timing != EARLY_DROP_FIRST) begin
+      @(posedge cfg_clk);
+      edges++;
+      #(cfg_drive_ns);
+      reg_req = 1'b0;
+    end
+    reg_addr = 16'($urandom);
+    reg_wdata = $urandom;
+    repeat (4 - edges) @(posedge cfg_clk);
+    #(cfg_drive_ns);
+    cfg_rst_n = 1'b1;
+
+    // ready and the tables are judged once the core has had time to act
+    wait_cfg_cycles(8);
+    ack_watch = 1'b0;
+    if (ack_watched) fail($sformatf("reg_ack rose for the write of %h presented in the configuration reset", address));
+    reg_busy = 1'b0;
   endtask
 
   // A read waits for the core in its reset. The host abandons it with a configuration reset and at
@@ -2526,7 +2879,59 @@ module wigton_pre_tb;
     drain_round(hold_groups, short_groups, 3, 2, 8, 0, 1'b0);
     drain_round(hold_groups, short_groups, 7, 0, 3, 3, 1'b0);
     expect_read(STATUS, 32'h0, 32'h2);
+    second_walk_drain(2);
+    expect_read(STATUS, 32'h0, 32'h2);
     finish_test();
+  endtask
+
+  // Two packets of one group with four-node lists while every credit is low. The first fills its
+  // context's node queue and its first node waits in the lane queues. The second arrives while the
+  // other contexts stand empty, so both walks must have read their four nodes, and ended, long
+  // before the marker: drain busy reads 0 (specification, The walk pipeline).
+  task automatic second_walk_drain(int walker);
+    bit [11:0] group;
+    bit [11:0] pointers[4];
+    desc_t first;
+    desc_t second;
+    longint start;
+    longint marked;
+    bit [31:0] data;
+    foreach (pointers[i]) pointers[i] = new_node_pointer();
+    foreach (pointers[i])
+      set_node(pointers[i], make_node(i < 3 ? pointers[i + 1] : 12'h0, i == 3, 16'h5800 + 16'(i), lane_ports(4, 4), 1'b1));
+    group = group_at(walker, 'h4C, 0);
+    stage_group(group, make_group_entry(pointers[0], 1'b1, 1'b0));
+    flush_groups();
+
+    set_credits(CREDIT_LOW);
+    wait_cycles(10);
+    first = make_desc(group);
+    send(0, first);
+    wait_sent(100);
+    start = sb.by_handle[first.handle].accepted;
+    while (cycle < start + 99) begin
+      @(posedge clk);
+      #(0.1);
+    end
+    second = make_desc(group);
+    send(1, second);
+    wait_sent(100);
+    while (cycle < start + 500) @(posedge clk);
+    reg_write(DRAIN, $urandom);
+    marked = cycle;
+    $display("held walks: second packet accepted %0d cycles after the first, marker acknowledged %0d cycles after the first",
+             sb.by_handle[second.handle].accepted - start, marked - start);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(STATUS, data);
+      $display("held walks: STATUS poll %0d reads %h", i + 1, data);
+      if (data[1])
+        fail($sformatf("drain busy reads 1 at poll %0d, %0d cycles after the second packet of four nodes was accepted, while every credit is low",
+                       i + 1, cycle - sb.by_handle[second.handle].accepted));
+    end
+
+    set_credits(CREDIT_HIGH);
+    wait_done(second.handle, 2000);
+    quiesce(2000);
   endtask
 
 endmodule

@@ -6,7 +6,7 @@ PROJECT_SPEF ?= $(PROJECT_RESULTS)/6_final.spef
 PROJECT_CONFIG ?= flow/config.mk
 PROJECT_OPENROAD = openroad -exit -no_init
 
-PROJECT_CHECKS := floorplan layout slvt bank-path sram-tap xcheck scan hold-model
+PROJECT_CHECKS := floorplan layout slvt bank-path sram-tap xcheck scan hold-model rates
 
 .PHONY: project-checks project-checks-selftest
 .PHONY: $(PROJECT_CHECKS:%=project-%) $(PROJECT_CHECKS:%=project-selftest-%)
@@ -117,10 +117,28 @@ project-hold-model:
 	text="internal hold $${slack:-unread} ps in the fast model's session, at least $(PROJECT_HOLD_FLOOR)"; \
 	$(call project_verdict,hold-model,$$text,$$slack)
 
+# sustained rates on random workloads, in runs of their own outside the main
+# bench (three runs of the testbench through the sign-off command's bench)
+PROJECT_RATES_RTL ?=
+project-rates:
+	@python3 tests/rates/rates_bench.py $(PROJECT_BUILD)/rates $(if $(PROJECT_RATES_RTL),--rtl $(PROJECT_RATES_RTL)) \
+	  >$(PROJECT_BUILD)/rates.log 2>&1; \
+	signoff run $(PROJECT_BUILD)/rates/rates.toml -j $(JOBS) --only design,bench --out $(PROJECT_BUILD)/rates/signoff \
+	  >>$(PROJECT_BUILD)/rates.log 2>&1; \
+	status=$$?; \
+	figures=$$(sed -n 's/^figures: //p' $(PROJECT_BUILD)/rates.log); \
+	misses=$$(grep -c '^ *fail run/' $(PROJECT_BUILD)/rates.log); \
+	grep -q '^\(PASS\|FAIL\)  bench' $(PROJECT_BUILD)/rates.log || figures=""; \
+	text="$$misses of 3 runs failed, $${figures:-no figures read}"; \
+	$(call project_verdict,rates,$$text,$$figures)
+
 # broken inputs
 # Each selftest passes only when its check fails on a broken input, and for
 # the planted reason.
 PROJECT_BROKEN = $(PROJECT_BUILD)/selftest
+
+# release 1.1, whose expander and walker the rate runs were written against
+PROJECT_RATES_BROKEN ?= 9270649
 
 # $(1) selftest, $(2) log, $(3) pattern of the expected miss
 project_caught = if [ $$status != 0 ] && grep -q -e '$(3)' $(2); then \
@@ -314,3 +332,12 @@ project-selftest-hold-model:
 	  PROJECT_HOLD_FLOOR=$$(awk -v figure="$$figure" 'BEGIN { print figure + 1 }') >$(PROJECT_BROKEN)/hold-model-verdict.log 2>&1; \
 	status=$$?; \
 	$(call project_caught,hold-model,$(PROJECT_BROKEN)/hold-model-verdict.log,^hold-model: FAIL internal hold -*[0-9][0-9.]* ps)
+
+project-selftest-rates:
+	@rm -rf $(PROJECT_BROKEN)/rates_rtl; mkdir -p $(PROJECT_BROKEN)/rates_rtl; \
+	git archive $(PROJECT_RATES_BROKEN) rtl | tar -x -C $(PROJECT_BROKEN)/rates_rtl \
+	  || { echo "rates selftest: $(PROJECT_RATES_BROKEN) not in the history"; exit 1; }
+	@$(MAKE) --no-print-directory project-rates PROJECT_BUILD=$(PROJECT_BROKEN) \
+	  PROJECT_RATES_RTL=$(PROJECT_BROKEN)/rates_rtl/rtl >$(PROJECT_BROKEN)/rates-verdict.log 2>&1; \
+	status=$$?; \
+	$(call project_caught,rates,$(PROJECT_BROKEN)/rates-verdict.log,^rates: FAIL 3 of 3 runs failed)
