@@ -326,8 +326,6 @@ module pre_expander
   logic [PORTS-1:0]      tally_mask;
   logic [BYTES-1:0][3:0] byte_count;
   logic [BYTES-1:0][3:0] tally_bytes;
-  logic                  place_valid;
-  logic                  place_take;
 
   assign excluded = fetched_item.excl_valid && fetched_item.rid == fetched_item.excl_id;
   assign kept_mask = fetched_item.mask & {PORTS{~excluded}};
@@ -351,7 +349,6 @@ module pre_expander
   );
 
   assign tally_mask = tally_item.mask;
-  assign tally_take = tally_valid & (~place_valid | place_take);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -378,103 +375,173 @@ module pre_expander
   end
 
   // place stage
-  logic                         place_mirror;
-  logic                         place_ends;
-  logic [15:0]                  place_rid;
-  logic [PORTS-1:0][PORT_W-1:0] place_offset;
-  logic [5:0]                   place_total;
-  logic [PORTS-1:0]             place_remaining;
-  logic [COUNT_W-1:0]           place_base;
-  logic [COUNT_W-1:0]           next_base;
-  logic                         packet_open;
-  logic                         place_done;
+  // Slot a holds the oldest item and slot b the one after it. A lane takes
+  // b's copies once a's copies on that lane are all placed, so that one full
+  // lane queue does not hold back the other lanes.
+  localparam int SLOT_W = 2 + 16 + PORTS * PORT_W + 6 + COUNT_W;
+
+  logic                         a_valid;
+  logic                         a_mirror;
+  logic                         a_ends;
+  logic [15:0]                  a_rid;
+  logic [PORTS-1:0][PORT_W-1:0] a_offset;
+  logic [5:0]                   a_total;
+  logic [COUNT_W-1:0]           a_base;
+  logic [PORTS-1:0]             a_remaining;
+  logic                         b_valid;
+  logic                         b_mirror;
+  logic                         b_ends;
+  logic [15:0]                  b_rid;
+  logic [PORTS-1:0][PORT_W-1:0] b_offset;
+  logic [5:0]                   b_total;
+  logic [COUNT_W-1:0]           b_base;
+  logic [PORTS-1:0]             b_remaining;
+  logic                         b_next;
+  logic [COUNT_W-1:0]           running;
+  logic [SLOT_W-1:0]            new_item;
+  logic                         a_done;
+  logic                         move;
+  logic                         load_a;
+  logic                         load_b;
   logic                         count_room;
   logic [1:0]                   count_level;
 
+  assign new_item = {tally_item.mirror, tally_item.ends, tally_item.rid, offset, total, running};
+
   pre_gated_reg #(
-    .WIDTH (2 + 16 + PORTS * PORT_W + 6 + COUNT_W)
-  ) u_place (
+    .WIDTH (SLOT_W)
+  ) u_slot_a (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (place_take),
-    .d       ({tally_item.mirror, tally_item.ends, tally_item.rid, offset, total,
-               packet_open ? next_base : COUNT_W'(0)}),
-    .q       ({place_mirror, place_ends, place_rid, place_offset, place_total, place_base})
+    .load    (load_a | move),
+    .d       (move ? {b_mirror, b_ends, b_rid, b_offset, b_total, b_base} : new_item),
+    .q       ({a_mirror, a_ends, a_rid, a_offset, a_total, a_base})
   );
 
-  assign next_base = place_base + COUNT_W'(place_total);
+  pre_gated_reg #(
+    .WIDTH (SLOT_W)
+  ) u_slot_b (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (load_b),
+    .d       (new_item),
+    .q       ({b_mirror, b_ends, b_rid, b_offset, b_total, b_base})
+  );
 
-  // lowest remaining port of each lane
+  // packet records of the two slots
+  logic [ORDER_PTR_W-1:0] retire_next_ptr;
+  record_t                next_record;
+
+  assign next_record = records[retire_next_ptr];
+
+  // lowest remaining port of each lane, from slot a first
   logic [LANES-1:0]             lane_room;
   logic [LANES-1:0]             lane_push;
   logic [LANES-1:0]             lane_clear;
+  logic [LANES-1:0]             lane_from_b;
   logic [LANES-1:0][2:0]        pick_rank;
   logic [LANES-1:0][PORT_W-1:0] pick_offset;
-  logic [PORTS-1:0]             placed;
+  logic [PORTS-1:0]             a_placed;
+  logic [PORTS-1:0]             b_placed;
   logic [LANES-1:0][1:0]        lane_level;
 
   for (genvar l = 0; l < LANES; l++) begin : g_pick
+    logic [RANKS-1:0]             a_ports;
+    logic [RANKS-1:0]             b_ports;
     logic [RANKS-1:0]             ports;
     logic [RANKS-1:0]             pick;
-    logic [RANKS-1:0][PORT_W-1:0] offsets;
+    logic [RANKS-1:0][PORT_W-1:0] a_offsets;
+    logic [RANKS-1:0][PORT_W-1:0] b_offsets;
+    logic                         a_has;
+    logic                         b_has;
 
     for (genvar r = 0; r < RANKS; r++) begin : g_rank
-      assign ports[r] = place_remaining[LANES * r + l];
-      assign offsets[r] = place_offset[LANES * r + l];
-      assign placed[LANES * r + l] = pick[r] & lane_push[l];
+      assign a_ports[r] = a_remaining[LANES * r + l] & a_valid;
+      assign b_ports[r] = b_remaining[LANES * r + l] & b_valid;
+      assign a_offsets[r] = a_offset[LANES * r + l];
+      assign b_offsets[r] = b_offset[LANES * r + l];
+      assign a_placed[LANES * r + l] = pick[r] & lane_push[l] & ~lane_from_b[l];
+      assign b_placed[LANES * r + l] = pick[r] & lane_push[l] & lane_from_b[l];
     end
 
+    assign a_has = |a_ports;
+    assign b_has = |b_ports;
+    assign lane_from_b[l] = ~a_has;
+    assign ports = a_has ? a_ports : b_ports;
     assign pick = lowest(ports);
     assign lane_room[l] = lane_level[l] != 2'(LANE_DEPTH);
-    assign lane_push[l] = place_valid & (|ports) & lane_room[l];
-    assign lane_clear[l] = ~|(ports & ~pick) & (lane_room[l] | ~|ports);
+    assign lane_push[l] = (a_has | b_has) & lane_room[l];
+    assign lane_clear[l] = ~a_has | (~|(a_ports & ~pick) & lane_room[l]);
     assign pick_rank[l] = rank(pick);
-    assign pick_offset[l] = select_offset(pick, offsets);
+    assign pick_offset[l] = select_offset(pick, a_has ? a_offsets : b_offsets);
   end
 
-  assign place_done = place_valid & (&lane_clear) & (~place_ends | count_room);
-  assign place_take = tally_valid & (~place_valid | place_done);
-  assign retire = place_done & place_ends;
+  assign a_done = a_valid & (&lane_clear) & (~a_ends | count_room);
+  assign move = a_done & b_valid;
+  assign tally_take = tally_valid & (~a_valid | ~b_valid | a_done);
+  assign load_a = tally_take & (~a_valid | (a_done & ~b_valid));
+  assign load_b = tally_take & ~load_a;
+  assign retire = a_done & a_ends;
 
   always_ff @(posedge clk) begin
-    if (place_take)
-      place_remaining <= tally_mask;
+    if (load_a)
+      a_remaining <= tally_mask;
+    else if (move)
+      a_remaining <= b_remaining & ~b_placed;
     else
-      place_remaining <= place_remaining & ~placed;
+      a_remaining <= a_remaining & ~a_placed;
+    if (load_b)
+      b_remaining <= tally_mask;
+    else
+      b_remaining <= b_remaining & ~b_placed;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      place_valid <= 1'b0;
-      packet_open <= 1'b0;
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+      running <= '0;
+      retire_next_ptr <= ORDER_PTR_W'(1);
     end else begin
-      place_valid <= place_take | (place_valid & ~place_done);
-      if (place_take)
-        packet_open <= ~tally_item.ends;
+      a_valid <= load_a | move | (a_valid & ~a_done);
+      b_valid <= load_b | (b_valid & ~move);
+      if (tally_take)
+        running <= tally_item.ends ? COUNT_W'(0) : running + COUNT_W'(total);
+      if (retire)
+        retire_next_ptr <= order_advance(retire_next_ptr);
     end
   end
 
-  // replicas
-  logic [13:0]            copy_length;
-  logic [15:0]            copy_rid;
-  logic [8:0]             copy_meta;
-  replica_t [LANES-1:0]   lane_entry;
+  // b belongs to the packet after a's when the item ahead of it ends a packet
+  always_ff @(posedge clk) begin
+    if (load_b)
+      b_next <= move ? b_ends : a_ends;
+  end
 
-  assign copy_length = place_mirror ? current.mirror_len : current.length;
-  assign copy_rid = place_mirror ? current.mirror_rid : place_rid;
-  assign copy_meta = place_mirror ? current.mirror_meta : current.meta;
+  // replicas
+  replica_t [LANES-1:0] lane_entry;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign lane_entry[l].copy_index = place_base + COUNT_W'(pick_offset[l]);
-    assign lane_entry[l].session = current.session;
-    assign lane_entry[l].mirror = place_mirror;
-    assign lane_entry[l].group = current.group;
-    assign lane_entry[l].in_port = current.in_port;
-    assign lane_entry[l].meta = copy_meta;
-    assign lane_entry[l].rid = copy_rid;
+    record_t            packet;
+    logic               mirror;
+    logic [15:0]        rid;
+    logic [COUNT_W-1:0] base;
+
+    assign packet = (lane_from_b[l] & b_next) ? next_record : current;
+    assign mirror = lane_from_b[l] ? b_mirror : a_mirror;
+    assign rid = lane_from_b[l] ? b_rid : a_rid;
+    assign base = lane_from_b[l] ? b_base : a_base;
+
+    assign lane_entry[l].copy_index = base + COUNT_W'(pick_offset[l]);
+    assign lane_entry[l].session = packet.session;
+    assign lane_entry[l].mirror = mirror;
+    assign lane_entry[l].group = packet.group;
+    assign lane_entry[l].in_port = packet.in_port;
+    assign lane_entry[l].meta = mirror ? packet.mirror_meta : packet.meta;
+    assign lane_entry[l].rid = mirror ? packet.mirror_rid : rid;
     assign lane_entry[l].port_high = pick_rank[l];
-    assign lane_entry[l].length = copy_length;
-    assign lane_entry[l].handle = current.handle;
+    assign lane_entry[l].length = mirror ? packet.mirror_len : packet.length;
+    assign lane_entry[l].handle = packet.handle;
 
     pre_fifo #(
       .WIDTH ($bits(replica_t)),
@@ -501,7 +568,7 @@ module pre_expander
     .reset      (reset),
     .scan_en    (scan_en),
     .push       (retire),
-    .push_data  ({current.handle, next_base}),
+    .push_data  ({current.handle, a_base + COUNT_W'(a_total)}),
     .pop        (count_pop),
     .head_valid (count_valid),
     .head_data  ({count_handle, count_copies}),

@@ -1,6 +1,7 @@
 module pre_reg_cfg (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
+  input  logic        cfg_allow,
   input  logic        core_reset,
 
   input  logic        reg_req,
@@ -47,21 +48,28 @@ module pre_reg_cfg (
   // after this point cannot make the core repeat an acknowledged transfer
   assign finish = cfg_req & ack_seen & ~core_in_reset;
 
+  // The request is cleared from the fall of cfg_rst_n on, because the timed
+  // cfg_reset acts only at the third edge and a request taken before that
+  // would reach the core unacknowledged.
+  always_ff @(posedge cfg_clk or negedge cfg_allow) begin
+    if (!cfg_allow) begin
+      cfg_req <= 1'b0;
+    end else if (cfg_reset) begin
+      cfg_req <= 1'b0;
+    end else if (start) begin
+      cfg_req <= 1'b1;
+    end else if (finish) begin
+      cfg_req <= 1'b0;
+    end
+  end
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
-      cfg_req <= 1'b0;
       reg_ack <= 1'b0;
-    end else begin
-      if (start) begin
-        cfg_req <= 1'b1;
-      end else if (finish) begin
-        cfg_req <= 1'b0;
-      end
-      if (finish) begin
-        reg_ack <= 1'b1;
-      end else if (release_ack) begin
-        reg_ack <= 1'b0;
-      end
+    end else if (finish) begin
+      reg_ack <= 1'b1;
+    end else if (release_ack) begin
+      reg_ack <= 1'b0;
     end
   end
 

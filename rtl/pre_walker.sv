@@ -209,16 +209,24 @@ module pre_walker
   logic                start_skip;
   logic [CTX_W-1:0]    start_ctx;
 
+  logic [CONTEXTS-1:0] empty;
+  logic                empty_any;
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       idle[c] = ~busy[c] & (node_free[c] != '0);
+      empty[c] = ~busy[c] & (node_free[c] == NODE_FREE_W'(NODE_DEPTH));
     end
   end
 
+  assign empty_any = |empty;
+
+  // a free context with an empty node queue first, so that a new walk does
+  // not wait behind nodes of an older packet
   always_comb begin
     idle_ctx = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (idle[c]) begin
+      if (empty_any ? empty[c] : idle[c]) begin
         idle_ctx = CTX_W'(c);
       end
     end

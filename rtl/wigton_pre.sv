@@ -80,6 +80,7 @@ module wigton_pre
   pre_reg_cfg u_reg_cfg (
     .cfg_clk    (cfg_clk),
     .cfg_reset  (cfg_reset),
+    .cfg_allow  (cfg_allow),
     .core_reset (core_reset),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
