@@ -65,7 +65,7 @@ run (``test=NAME``) or flow run that covers it.
    * - S9
      - A core reset after the low word clears the staging register, and the high word commits over zeros.
      - serious
-     - Held, staging and read-data registers have no reset. A cut transfer completes after the reset with the same result.
+     - Held, staging and read-data registers have no reset. A cut transfer is performed again after the reset and acknowledged then (Wigton-PRE interface, Where requests meet).
      - ``test=reset_transfer``
    * - S10
      - An SRAM clock tap of up to 600 ps breaks E4 hold at the fast corner.

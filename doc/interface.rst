@@ -5,7 +5,7 @@ Wigton-PRE interface
 This document specifies what is seen at the ports and registers of
 `wigton_pre`. It is complete enough to verify the block from its ports. The
 field layouts of descriptors, nodes, table entries and replicas are given in
-the specification (doc/plan.rst, Function).
+the Wigton-PRE specification (Function).
 
 Ports
 =====

@@ -168,8 +168,11 @@ more than one. The RTL must do the same or stay within them.
 #. When several ready contexts can take a free request slot, any of them may.
    The model checks every choice, so any fixed policy (oldest first included)
    is covered.
-#. A packet with a walk may start in a context whose node queue is full. It
-   sends no read until the queue has an entry free for the return. A packet
+#. A packet with a walk may start in any free context, and the models try
+   every one. The RTL takes the lowest-numbered free context whose node
+   queue is empty, and only when there is none, the lowest-numbered free
+   context with a free entry (specification, Walk contexts), which is one of
+   the choices checked. A packet
    without a walk starts only in a context whose queue has a free entry,
    because its entry is written at the start.
 #. The walker writes at most one node queue entry a cycle. A packet without a

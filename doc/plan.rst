@@ -11,8 +11,8 @@ flat ASAP7 level with 21 SRAM macros, clocked at 1.06 GHz (943 ps) at the SS
 corner (0.63 V, 100 C). The switch holds four copies, one per pipe, so the
 outline and pin order below are part of the pipe floorplan.
 
-The ports and registers are specified in the interface document
-(doc/interface.rst). This document gives the function, the
+The ports and registers are specified in the Wigton-PRE interface. This
+document gives the function, the
 microarchitecture, the floorplan and the budgets.
 
 Function
@@ -210,13 +210,35 @@ cycles while the lane's credit is high. Copies of one group stay in one walker's
 so the orders above are kept.
 
 Four replicas per cycle are sustained when, over the window measured, all
-four lanes always have copies ready, for example packets of random groups with
-lists of one to three nodes whose ports are spread over the four lanes. These
-cases run slower:
+four lanes always have copies ready. The balanced workload (every node with
+one port on each lane) gives 4.000. A workload whose packets carry unequal
+shares of copies on the four lanes cannot reach four, because each lane sends
+at most one replica a cycle. There the lane with the largest share must send
+a replica in every cycle, and the rate is the total over that lane's share.
+Two random workloads, both of 96 groups at random over the four walkers with
+lists of one to three nodes at random pointers, prune-off on half the nodes
+and no mirror copies, measure this over 4,000 cycles after 1,500 cycles of
+warm-up, with both ingress ports valid in every cycle and every credit high:
+
+* even lanes, each node with the same random number (one to three) of ports
+  on every lane: 4.000 replicas per cycle is required, and the block gives
+  3.994 to 3.999, because a lane can run at most one item ahead of the
+  slowest lane of its expander;
+* uneven lanes, each node with a random number of ports on each lane: the
+  busiest lane must send in every cycle, and the block gives 1.000.
+
+These cases run slower:
 
 * All copies on one lane: one replica per cycle.
 * Lists longer than ``NODE_DEPTH`` nodes pause at the head of the expander
   for a read loop every ``NODE_DEPTH`` nodes.
+* Lists of different lengths in one walker: about 0.84 node per cycle for
+  lists of one to four nodes. The expander takes packets in arrival order,
+  so a short list's nodes wait in its context's node queue while an older
+  list is still being read, and that context's next walk waits for room.
+  One node per cycle needs about ``2 * CONTEXTS`` + 9 records in the order
+  queue and six node queue entries a context, which the outline's area does
+  not hold.
 * A mirror copy takes an expansion cycle of its own, so one group of
   mirrored one-node lists is read at 0.5 node per cycle.
 * A single group, or a single packet, with a long list: one node per 8 cycles,
@@ -319,7 +341,10 @@ drain epoch. A context is freed in the cycle its walk ends, and may take the
 next packet of the walker's queue in that cycle. Any ready context may take a
 free issue slot, and a context whose read has just returned comes first, so
 that busy contexts keep their 8-cycle period. Paused contexts follow, oldest
-first, and then a new packet. A context restarted at the end of a walk
+first, and then a new packet. A new packet takes the lowest-numbered free
+context whose node queue is empty, and only when there is none, the
+lowest-numbered free context with a free entry, so that its walk does not
+wait behind the queued nodes of an older packet. A context restarted at the end of a walk
 competes as a new packet. A walk pauses while its node queue has no free
 entry. The reservation counts the node queue's free entries as registered,
 less the walker's own write at the same edge, and never a pop at that edge.
@@ -336,10 +361,14 @@ arrival order. For the packet at its head it first makes the mirror copy, then
 expands each queued node of the packet's context, and finishes when it reaches
 the entry that ends the walk. In one cycle it can place one copy in each of
 the four lane queues, taking for each lane the lowest remaining port of that
-lane. A node's copies are all placed before the next node starts, so a lane
-queue that stays full holds back the next node on every lane, and the other
-lanes keep only what their own queues hold. Each lane queue holds 2 replicas
-and the count queue 2 counts. The count is queued when the end-of-walk entry
+lane. The place stage holds two items (a node or the mirror copy), the
+oldest and the next, which may belong to the next packet. A lane takes the
+next item's copies once the oldest item has none left for that lane, so a
+lane queue that stays full holds back the other lanes only after they have
+placed the next item too. Copies on one lane therefore still leave in list
+order. The oldest item finishes when all its copies are placed, and the next
+item then takes its place. Each lane queue holds 2 replicas and the count
+queue 2 counts. The count is queued when the end-of-walk entry
 has been expanded, so one walker's counts leave in arrival order.
 
 Table updates under traffic
@@ -377,8 +406,11 @@ Both resets are active low and asserted asynchronously. Each is taken through
 a reset synchronizer in its own domain (two flip-flops with asynchronous
 clear), and the synchronizer's output passes through two ordinary flip-flops,
 so that the reset that the logic sees is asserted and released synchronously
-to its clock. Every other flip-flop has a synchronous reset or none. The
-registers without reset hold data only, and every such register is qualified
+to its clock. Every other flip-flop has a synchronous reset or none, except
+the register port's request to the core (``cfg_req``). The configuration
+reset synchronizer's output clears it as soon as ``cfg_rst_n`` is asserted,
+so that a request presented in the cycles before the timed reset acts is
+never passed to the core. The registers without reset hold data only, and every such register is qualified
 by a valid bit or a handshake that has a reset. Clock gates drive only
 registers without reset, and none is forced on during reset, so that the
 register port's held address and data, the staging register and the
@@ -404,7 +436,9 @@ A configuration reset
 ---------------------
 
 A configuration reset alone returns the register-port handshake to idle
-with ``reg_ack`` low. Traffic is not affected. A transfer that the
+with ``reg_ack`` low. Traffic is not affected. A request presented while
+``cfg_rst_n`` is low is not performed, whether or not it is still raised
+when the reset ends, and it is never acknowledged. A transfer that the
 configuration reset cuts may or may not have taken effect. Repeating it gives
 the same result, since writes place whole values.
 
@@ -754,7 +788,7 @@ Changes after freeze
 ====================
 
 The RTL was frozen with the outline. Each later change has a reason from a
-bench figure or a review, and its own design review (doc/design_review.rst).
+bench figure or a review, and its own design review (Design review).
 
 .. list-table::
    :header-rows: 1
@@ -774,4 +808,13 @@ bench figure or a review, and its own design review (doc/design_review.rst).
    * - The run of urgent grants counts whenever a walker other than the one granted waits, not only a walker that is not urgent.
      - Review finding F1: a walker urgent every other cycle beside two walkers that stay urgent was never passed over, so the run never reached three, and its lane 0 copies still waited 3,040 cycles after the release.
      - 19 cycles in ``test=urgent``, third case (bound 100), against 239 without it (run r13).
+   * - The register port's request is cleared by the configuration reset synchronizer's output, not only by the timed reset.
+     - A request presented in the first two ``cfg_clk`` cycles of a configuration reset was performed and never acknowledged (a CONTROL write set traffic enable, and table writes overwrote entries and the staging register).
+     - ``test=resets`` presents CONTROL, low-word, node and group-row writes at three points of a configuration reset, and none takes effect (run r18).
+   * - A new packet takes a free context whose node queue is empty first.
+     - A second four-node packet of a group took the context whose queue still held the first packet's nodes and paused, so drain busy stayed set while every credit was low and seven contexts were free.
+     - ``test=drain``, last case, reads drain busy 0 (run r18).
+   * - The expander's place stage holds two items, and a lane takes the next item's copies once the oldest has none left for it.
+     - A lane queue that stayed full held back every other lane of its expander, so random workloads lost up to 3% of the lane cycles.
+     - The busiest lane sends in every cycle of the uneven random workload (run r18); the even random workload gives 3.994 to 3.999 against 4.000.
 

@@ -115,7 +115,7 @@ settings and hooks (`flow/config.mk` and one settings file a stage):
 
 The RTL and outline were frozen after run r9. Three changes followed, each
 with its reason in the specification's list of changes after freeze and a
-design review of its own (doc/design_review.rst): the slot scheduler serves
+design review of its own (Design review): the slot scheduler serves
 a walker with a full walk queue first, the expander's order queue holds
 `CONTEXTS` + 5 records (run r11), and the urgent priority is bounded to
 three grants in a row while another walker waits (run r13). `CONTEXTS`
@@ -146,7 +146,7 @@ hold in the fast model's session at 0 ps or more.
 - One mutant survives the bench (bit 0 of the walker's free count forced
   high). `make formal` proves the mutated walker equivalent to the original
   by k-induction at 6, 8 and 12 contexts, with the hub and the expander
-  replaced by the specification's rules for them (doc/models.rst, Walker
+  replaced by the specification's rules for them (Protocol models, Walker
   mutant proof). The proof runs outside CI.
 - The global route's estimate reads hold on the worst scan hops 16 to 20
   ps better than the routed database (runs/r16), so the 15 ps repair margin
@@ -175,7 +175,7 @@ hold in the fast model's session at 0 ps or more.
 - The planned size, corrected after trial synthesis, is about 97,000
   cells; the queues, not the walk contexts, set it (runs/r1).
 - The pipeline protocol model completes only at a reduced latency
-  (doc/models.rst).
+  (Protocol models).
 - No constraint limits clock-path slew (`set_max_transition -clock_path`);
   the clock tree stage holds it against its own estimates, and sign-off's
   `clocks` check judges it (38.2 ps at TT in r17).
