@@ -7,13 +7,15 @@ set chain_count 16
 set fixed_chains {cfg_clk 15}
 
 # These flip-flops stay out of the chains. The reset synchronizer stages
-# have an asynchronous clear and no scan twin. The first stage of a bit
-# synchronizer must feed only its second stage.
+# and the register port's request have an asynchronous clear and no scan
+# twin. The first stage of a bit synchronizer must feed only its second
+# stage.
 set exclusions {
     {u_core_reset.stage1*} "reset synchronizer"
     {u_core_reset.allow*}  "reset synchronizer"
     {u_cfg_reset.stage1*}  "reset synchronizer"
     {u_cfg_reset.allow*}   "reset synchronizer"
+    {u_reg_cfg.cfg_req*}   "cleared by the configuration reset synchronizer"
     {*_sync.stage1*}       "synchronizer first stage"
 }
 
