@@ -214,9 +214,64 @@ proc sram_tap::run {} {
         }
         lappend report "$restored taps restored to their best measured buffer"
         estimate_parasitics -placement
+        lappend report {*}[settle $candidates $taps $mean]
     }
     global_connect
     return [list $mean $report]
+}
+
+# Restored taps were measured beside other taps than the ones they end
+# with, and a tap on a trunk buffer slows the branch below it (r18: bank 7
+# restored at a lead of 76 ps measured 30). Each tap still more than 20 ps
+# from the aim tries the nearest buffers whose arrival fits, one at a time
+# and measured in place, and keeps the best.
+proc sram_tap::settle {candidates taps mean} {
+    variable aim
+    variable tolerance
+    set block [ord::get_db_block]
+    set report {}
+    dict for {index entry} $taps {
+        lassign $entry sram buf
+        set lead [expr {$mean - [arrival "[$sram getName]/clk"]}]
+        if {abs($lead - $aim) <= $tolerance + 8} { continue }
+        set in [$buf findITerm A]
+        set best_net [$in getNet]
+        set best_lead $lead
+        set box [[$sram findITerm clk] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set delay 20.0
+        foreach iterm [$best_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set delay [expr {$mean - $lead - [arrival "[[$iterm getInst] getName]/Y"]}]
+            }
+        }
+        set tries {}
+        foreach c $candidates {
+            lassign $c inst a x y
+            set a [arrival "[$inst getName]/Y"]
+            set dist [expr {(abs($x - $px) + abs($y - $py)) / 1000.0}]
+            if {$dist > 80.0} { continue }
+            lappend tries [list $inst [expr {abs($mean - $a - $delay - $aim) + 0.2 * $dist}]]
+        }
+        foreach try [lrange [lsort -real -index 1 $tries] 0 5] {
+            set net [[[lindex $try 0] findITerm Y] getNet]
+            $in disconnect
+            $in connect $net
+            estimate_parasitics -placement
+            set lead [expr {$mean - [arrival "[$sram getName]/clk"]}]
+            if {abs($lead - $aim) < abs($best_lead - $aim)} {
+                set best_net $net
+                set best_lead $lead
+            }
+        }
+        $in disconnect
+        $in connect $best_net
+        estimate_parasitics -placement
+        lappend report [format "settled %s: %s, measured lead %.1f" [$sram getName] [$best_net getName] \
+            [expr {$mean - [arrival "[$sram getName]/clk"]}]]
+    }
+    return $report
 }
 
 proc sram_tap::check {mean} {

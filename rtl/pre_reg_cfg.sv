@@ -16,18 +16,26 @@ module pre_reg_cfg (
   output logic [15:0] cfg_addr,
   output logic [31:0] cfg_wdata,
   input  logic        core_ack,
-  input  logic [31:0] core_rdata
+  input  logic [31:0] core_rdata,
+  input  logic        core_request
 );
 
   localparam logic [15:0] STATUS_ADDR = 16'h3001;
 
   logic ack_seen;
+  logic request_echo;
   logic core_in_reset;
 
   pre_sync u_ack_sync (
     .clk (cfg_clk),
     .d   (core_ack),
     .q   (ack_seen)
+  );
+
+  pre_sync u_request_sync (
+    .clk (cfg_clk),
+    .d   (core_request),
+    .q   (request_echo)
   );
 
   pre_sync u_reset_sync (
@@ -41,7 +49,10 @@ module pre_reg_cfg (
   logic finish;
   logic release_ack;
 
-  assign start = reg_req & ~cfg_req & ~reg_ack & ~ack_seen;
+  // A request cleared by the configuration reset may still be seen by the
+  // core, so the next one waits until the core has seen it fall, to avoid
+  // reloading the held fields under a transfer that the core can still take.
+  assign start = reg_req & ~cfg_req & ~reg_ack & ~ack_seen & ~request_echo;
   assign release_ack = reg_ack & ~reg_req & ~ack_seen;
 
   // cfg_req falls as soon as the answer is taken, so that a core reset

@@ -11,6 +11,7 @@ module pre_reg_core
   input  logic [31:0]                 cfg_wdata,
   output logic                        core_ack,
   output logic [31:0]                 core_rdata,
+  output logic                        request_seen,
 
   output logic                        bank_req_valid,
   output logic                        bank_req_we,
@@ -64,6 +65,8 @@ module pre_reg_core
     .d   (cfg_req),
     .q   (request)
   );
+
+  assign request_seen = request;
 
   // transfer held from the configuration side
   logic        start;

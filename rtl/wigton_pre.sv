@@ -76,6 +76,7 @@ module wigton_pre
   logic [31:0] cfg_wdata;
   logic        core_ack;
   logic [31:0] core_rdata;
+  logic        core_request;
 
   pre_reg_cfg u_reg_cfg (
     .cfg_clk    (cfg_clk),
@@ -93,7 +94,8 @@ module wigton_pre
     .cfg_addr   (cfg_addr),
     .cfg_wdata  (cfg_wdata),
     .core_ack   (core_ack),
-    .core_rdata (core_rdata)
+    .core_rdata (core_rdata),
+    .core_request (core_request)
   );
 
   // register port, core side
@@ -130,6 +132,7 @@ module wigton_pre
     .cfg_wdata       (cfg_wdata),
     .core_ack        (core_ack),
     .core_rdata      (core_rdata),
+    .request_seen    (core_request),
     .bank_req_valid  (bank_req_valid),
     .bank_req_we     (bank_req_we),
     .bank_req_ptr    (bank_req_ptr),

@@ -2212,7 +2212,7 @@ module wigton_pre_tb;
     bit [31:0] last_handle;
     desc_t desc;
     bit ok;
-    max_cycles = 24000;
+    max_cycles = 60000;
 
     // random state first, then both resets at their minimum length
     rst_n = 1'b1;
@@ -2348,12 +2348,71 @@ module wigton_pre_tb;
     request_in_cfg_reset();
     wait_cycles(300);
     requests_in_cfg_reset();
+    core_release_sweep();
     finish_test();
   endtask
 
   localparam int EARLY_DROP_FIRST = 0;
   localparam int EARLY_DROP_SECOND = 1;
   localparam int LATE_DROP_SECOND = 2;
+
+  // A core reset that ends while cfg_rst_n falls, with a read waiting for the
+  // core and the host switching to a CONTROL write at the fall. No request of
+  // the configuration reset may be performed (interface, Transfers), at any
+  // offset of the core reset's release.
+  task automatic core_release_sweep();
+    bit [31:0] data;
+    real lead;
+    int hits;
+    stop_traffic();
+    quiesce(4000);
+    reg_write(CONTROL, 32'h0);
+    hits = 0;
+    for (int step = 0; step <= 50; step++) begin
+      lead = 0.95 + 0.075 * step;
+      while (reg_busy) @(posedge cfg_clk);
+      reg_busy = 1'b1;
+      @(posedge clk);
+      #(0.3);
+      rst_n = 1'b0;
+      wait_cfg_cycles(2);
+      #(cfg_drive_ns);
+      reg_addr = CONTROL;
+      reg_we = 1'b0;
+      reg_wdata = '0;
+      reg_req = 1'b1;
+      wait_cfg_cycles(8);
+      // at a cfg_clk edge: the next edge is 5.0 ns away, the fall 0.3 ns before it
+      #(4.7 - lead);
+      rst_n = 1'b1;
+      #(lead);
+      cfg_rst_n = 1'b0;
+      reg_we = 1'b1;
+      reg_wdata = 32'h1;
+      ack_watched = 1'b0;
+      ack_watch = 1'b1;
+      wait_cfg_cycles(2);
+      #(cfg_drive_ns);
+      reg_req = 1'b0;
+      reg_addr = 16'($urandom);
+      reg_wdata = $urandom;
+      wait_cfg_cycles(2);
+      #(cfg_drive_ns);
+      cfg_rst_n = 1'b1;
+      wait_cfg_cycles(8);
+      ack_watch = 1'b0;
+      reg_busy = 1'b0;
+      if (ack_watched) fail($sformatf("core release %0.2f ns before the fall: reg_ack rose for the request of the configuration reset", lead));
+      reg_read(CONTROL, data);
+      if (data != 0) begin
+        hits++;
+        fail($sformatf("core release %0.2f ns before the fall: CONTROL reads %h after a write presented in the configuration reset", lead, data));
+        reg_write(CONTROL, 32'h0);
+      end
+    end
+    $display("core release sweep: %0d of 51 offsets took the write", hits);
+    enable_traffic();
+  endtask
 
   // Requests raised after cfg_rst_n falls, with traffic enable clear: a CONTROL write, a low word
   // into the staging register, and high words to a node and to a group row. Each is presented
