@@ -105,7 +105,8 @@ a write. Outside resets, at the rated clocks, ``reg_ack`` rises within 8
 falling.
 
 The block takes no transfer while either domain is in reset. A transfer that
-the core completed just before ``rst_n`` fell can still be acknowledged during
+the core completes by the second rising edge of ``clk`` after ``rst_n``
+falls can still be acknowledged during
 the core reset, at one of the first three rising edges of ``cfg_clk`` after
 ``rst_n`` falls, because the acknowledge crosses a synchronizer. Every other
 transfer is acknowledged only when both domains are out of reset.

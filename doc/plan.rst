@@ -221,11 +221,15 @@ and no mirror copies, measure this over 4,000 cycles after 1,500 cycles of
 warm-up, with both ingress ports valid in every cycle and every credit high:
 
 * even lanes, each node with the same random number (one to three) of ports
-  on every lane: 4.000 replicas per cycle is required, and the block gives
-  3.994 to 3.999, because a lane can run at most one item ahead of the
-  slowest lane of its expander;
+  on every lane: 4.000 replicas per cycle is required;
 * uneven lanes, each node with a random number of ports on each lane: the
-  busiest lane must send in every cycle, and the block gives 1.000.
+  busiest lane must send in every cycle.
+
+The block misses both at four seeds each (run r18). The even workload gives
+3.994 to 3.999 replicas per cycle, and the busiest lane of the uneven one
+sends in 0.989 to 1.000 of the cycles. A lane can run at most one item ahead
+of the slowest lane of its expander, and an expander whose two items both
+wait on one full lane queue stops feeding the others.
 
 These cases run slower:
 
@@ -410,7 +414,11 @@ to its clock. Every other flip-flop has a synchronous reset or none, except
 the register port's request to the core (``cfg_req``). The configuration
 reset synchronizer's output clears it as soon as ``cfg_rst_n`` is asserted,
 so that a request presented in the cycles before the timed reset acts is
-never passed to the core. The registers without reset hold data only, and every such register is qualified
+never passed to the core. A new request also waits until the core's
+synchronized view of the last one, echoed back through a synchronizer, has
+fallen, because a core leaving its own reset can still take a request that
+the configuration reset has cleared, and the held fields must not change
+under it. The registers without reset hold data only, and every such register is qualified
 by a valid bit or a handshake that has a reset. Clock gates drive only
 registers without reset, and none is forced on during reset, so that the
 register port's held address and data, the staging register and the
@@ -437,8 +445,8 @@ A configuration reset
 
 A configuration reset alone returns the register-port handshake to idle
 with ``reg_ack`` low. Traffic is not affected. A request presented while
-``cfg_rst_n`` is low is not performed, whether or not it is still raised
-when the reset ends, and it is never acknowledged. A transfer that the
+``cfg_rst_n`` is low is not performed during the reset. A request still
+raised when the reset ends is taken then and acknowledged. A transfer that the
 configuration reset cuts may or may not have taken effect. Repeating it gives
 the same result, since writes place whole values.
 
@@ -816,5 +824,5 @@ bench figure or a review, and its own design review (Design review).
      - ``test=drain``, last case, reads drain busy 0 (run r18).
    * - The expander's place stage holds two items, and a lane takes the next item's copies once the oldest has none left for it.
      - A lane queue that stayed full held back every other lane of its expander, so random workloads lost up to 3% of the lane cycles.
-     - The busiest lane sends in every cycle of the uneven random workload (run r18); the even random workload gives 3.994 to 3.999 against 4.000.
+     - The even random workload gives 3.994 to 3.999 replicas per cycle against 4.000 (3.986 to 3.997 before), and the busiest lane of the uneven one sends in 0.989 to 1.000 of the cycles (0.974 to 0.999 before), at four seeds each (run r18).
 

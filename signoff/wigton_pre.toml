@@ -63,7 +63,7 @@ reason = "register port request and acknowledge, the core reset as the configura
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_cfg.cfg_addr", "u_reg_cfg.cfg_wdata", "u_reg_cfg.cfg_we"]
-reason = "held while cfg_req is high; the core takes them through a clock gate that the synchronized request opens"
+reason = "held from the start of a transfer until the core's synchronized request has fallen; the core takes them through a clock gate that the synchronized request opens"
 
 [[crossing]]
 scheme = "qualified"

@@ -129,7 +129,7 @@ project-rates:
 	figures=$$(sed -n 's/^figures: //p' $(PROJECT_BUILD)/rates.log); \
 	misses=$$(grep -c '^ *fail run/' $(PROJECT_BUILD)/rates.log); \
 	grep -q '^\(PASS\|FAIL\)  bench' $(PROJECT_BUILD)/rates.log || figures=""; \
-	text="$$misses of 3 runs failed, $${figures:-no figures read}"; \
+	text="$$misses of 9 runs failed, $${figures:-no figures read}"; \
 	$(call project_verdict,rates,$$text,$$figures)
 
 # broken inputs

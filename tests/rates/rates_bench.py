@@ -13,7 +13,10 @@ args = parser.parse_args()
 
 with open("design.json") as source:
     design = json.load(source)
-design["bench"]["plusargs"] = ["+test=rates_even", "+test=rates_uneven", "+test=rates_mixed"]
+# the random workloads at four seeds each, since one table can flatter them
+design["bench"]["plusargs"] = (["+test=rates_even +verilator+seed+%d" % seed for seed in range(1, 5)]
+                               + ["+test=rates_uneven +verilator+seed+%d" % seed for seed in range(1, 5)]
+                               + ["+test=rates_mixed"])
 if args.rtl:
     design["files"] = [os.path.join(args.rtl, os.path.basename(name)) for name in design["files"]]
 
