@@ -824,5 +824,5 @@ bench figure or a review, and its own design review (Design review).
      - ``test=drain``, last case, reads drain busy 0 (run r18).
    * - The expander's place stage holds two items, and a lane takes the next item's copies once the oldest has none left for it.
      - A lane queue that stayed full held back every other lane of its expander, so random workloads lost up to 3% of the lane cycles.
-     - The even random workload gives 3.994 to 3.999 replicas per cycle against 4.000 (3.986 to 3.997 before), and the busiest lane of the uneven one sends in 0.989 to 1.000 of the cycles (0.974 to 0.999 before), at four seeds each (run r18).
+     - The even random workload gives 3.994 to 3.999 replicas per cycle against 4.000 (3.990 to 3.997 before), and the busiest lane of the uneven one sends in 0.989 to 1.000 of the cycles (0.979 to 0.994 before), at seeds 1 to 4 (run r18).
 

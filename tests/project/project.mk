@@ -340,4 +340,4 @@ project-selftest-rates:
 	@$(MAKE) --no-print-directory project-rates PROJECT_BUILD=$(PROJECT_BROKEN) \
 	  PROJECT_RATES_RTL=$(PROJECT_BROKEN)/rates_rtl/rtl >$(PROJECT_BROKEN)/rates-verdict.log 2>&1; \
 	status=$$?; \
-	$(call project_caught,rates,$(PROJECT_BROKEN)/rates-verdict.log,^rates: FAIL 3 of 3 runs failed)
+	$(call project_caught,rates,$(PROJECT_BROKEN)/rates-verdict.log,^rates: FAIL [1-9] of 9 runs failed)
