@@ -75,6 +75,7 @@ module wigton_pre_tb;
   // core side state
   longint cycle;
   int core_low_edges;
+  realtime core_fall_ns;
   bit core_judging;
   bit ready_while_off;
   int enable_state;
@@ -197,6 +198,7 @@ module wigton_pre_tb;
     clk = 1'b0;
     cfg_clk = 1'b0;
     rst_n = 1'b0;
+    core_fall_ns = 0.0;
     cfg_rst_n = 1'b0;
     ing0_valid = 1'b0;
     ing1_valid = 1'b0;
@@ -329,8 +331,9 @@ module wigton_pre_tb;
     bit credit_now;
     packet item;
 
-    if (!rst_n) core_low_edges++;
-    else core_low_edges = 0;
+    // an edge at the same time as the fall of rst_n does not count as one after it
+    if (rst_n) core_low_edges = 0;
+    else if ($realtime > core_fall_ns) core_low_edges++;
     if (core_low_edges >= 5) core_judging = 1'b1;
     accepted_now[0] = 1'b0;
     accepted_now[1] = 1'b0;
@@ -345,8 +348,8 @@ module wigton_pre_tb;
       end else begin
         ready_while_off = 1'b0;
       end
-      if (core_low_edges >= 5 && (slot_valid != 0 || cnt0_valid || cnt1_valid))
-        fail("valid output high while the core is in reset");
+      if (core_low_edges >= 4 && (slot_valid != 0 || cnt0_valid || cnt1_valid))
+        fail($sformatf("valid output high at clk edge %0d of the core reset", core_low_edges));
 
       // acceptance, port 0 first
       if (ing0_valid && ing0_ready) begin
@@ -808,6 +811,7 @@ module wigton_pre_tb;
 
   // resets
   task automatic core_reset(int cycles);
+    core_fall_ns = $realtime;
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
     #(0.5 * period_ns);
@@ -2349,7 +2353,43 @@ module wigton_pre_tb;
     wait_cycles(300);
     requests_in_cfg_reset();
     core_release_sweep();
+    ack_held_in_cfg_reset();
     finish_test();
+  endtask
+
+  // A read is acknowledged and the host is slow to lower reg_req, so reg_ack stays high until
+  // cfg_rst_n falls between two edges. The monitor judges reg_ack at the fourth edge.
+  task automatic ack_held_in_cfg_reset();
+    int waited;
+    while (reg_busy) @(posedge cfg_clk);
+    reg_busy = 1'b1;
+    @(posedge cfg_clk);
+    #(cfg_drive_ns);
+    reg_addr = CONTROL;
+    reg_we = 1'b0;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    waited = 0;
+    while (!reg_ack && waited <= 200) begin
+      @(posedge cfg_clk);
+      waited++;
+    end
+    if (!reg_ack) fail("no reg_ack for the read held into a configuration reset");
+    if (reg_rdata != 32'h1) fail($sformatf("CONTROL reads %h with the request held, expected 1", reg_rdata));
+    wait_cfg_cycles(3);
+    if (!reg_ack) fail("case not reached: reg_ack fell while reg_req was held high");
+
+    #(1.3);
+    cfg_rst_n = 1'b0;
+    wait_cfg_cycles(5);
+    #(cfg_drive_ns);
+    reg_req = 1'b0;
+    reg_addr = 16'($urandom);
+    reg_wdata = $urandom;
+    cfg_rst_n = 1'b1;
+    wait_cfg_cycles(4);
+    reg_busy = 1'b0;
+    expect_read(CONTROL, 32'h1);
   endtask
 
   localparam int EARLY_DROP_FIRST = 0;
@@ -2523,6 +2563,7 @@ module wigton_pre_tb;
     reg_busy = 1'b1;
     @(posedge cfg_clk);
     #(0.3);
+    core_fall_ns = $realtime;
     rst_n = 1'b0;
     wait_cfg_cycles(2);
     #(cfg_drive_ns);
@@ -2794,8 +2835,10 @@ module wigton_pre_tb;
     quiesce(6000);
 
     // Held slots pause the walks of walker 0, and the release makes two paused contexts ready in one
-    // cycle, the older first: contexts 6 and 7 in the first round and 0 and 3 in the second. Each
-    // must resume its own walk, so the older one is picked and the younger waits.
+    // cycle: contexts 6 and 7 in the first two rounds, where the older one becomes ready first and
+    // then last, and contexts 0 and 3 in the third, where a list that starts at the release takes the
+    // issue slot in the cycle that context 0 becomes ready. Each context must resume its own walk, so
+    // the older one is picked and the younger waits.
     for (int length = 1; length <= 10; length++) begin
       build_lane_list(length, head);
       lane_groups[length] = group_at(0, 'h4D + length / 4, length % 4);
@@ -2805,6 +2848,7 @@ module wigton_pre_tb;
     wait_cycles(20);
     ready_round({8, 3, 6, 3, 4, 1, 1, 1, 8, 4, 6, 10, 8, 4}, {11, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 22, 0, 0);
     ready_round({4, 5, 8, 1, 4, 4, 1, 8, 8, 5, 4, 10, 1, 10}, {6, 0, 9, 5, 0, 11, 0, 1, 14, 4, 0, 0, 0, 0}, 38, 8, 9);
+    ready_round({1, 8, 6, 1, 1, 1, 1, 1, 2, 7, 9, 4, 9, 2, 3}, {0, 0, 13, 0, 10, 0, 0, 0, 6, 7, 0, 0, 0, 0, 0}, 35, 0, 0);
     finish_test();
   endtask
 
