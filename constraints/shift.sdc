@@ -4,8 +4,7 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The flow sets clock_tree_built after the tree is built and reads this file
-# again, so from then on the clocks are propagated.
+# propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -21,16 +20,17 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_32x46}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Scan enable is high while shifting, so every scan flip-flop takes its scan
-# input, the clock gates are open and the SRAM enables are held off.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+
+# scan_en is high throughout the shift, and is left free here so that its
+# paths to the scan flip-flops, the clock gate test enables and the SRAM
+# enable gates are timed. The timer drops the check at any pin held by case
+# analysis, and a clock gate whose SE is held at 1 passes no rising edge.
 
 # Scan chains 0 to 14 run on clk and chain 15 on cfg_clk: the scan stitch
 # gives the cfg_clk flip-flops chain 15 (flow/scan_stitch.tcl).
@@ -61,16 +61,22 @@ set_output_delay {*}$cfg_outside -min 0 $register_outputs
 
 # crossings between clk and cfg_clk
 
-# The clocks are asynchronous. Each crossing ends in a synchronizer or in a
-# held register qualified by one, so its delay is bounded to a core period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Functional crossings are bounded as in func. Each starts at a register and
+# ends in a synchronizer or in a held register qualified by one, so its delay
+# is bounded to a core period.
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks cfg_clk]
 # The synchronizer sees any arrival time, so the crossing has no hold check.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-# The clocks are asynchronous. Each crossing ends in a synchronizer or in a
-# held register qualified by one, so its delay is bounded to a core period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks cfg_clk]
+# Functional crossings are bounded as in func. Each starts at a register and
+# ends in a synchronizer or in a held register qualified by one, so its delay
+# is bounded to a core period.
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock cfg_clk] -to [get_clocks clk]
 # The synchronizer sees any arrival time, so the crossing has no hold check.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock cfg_clk] -to [get_clocks clk]
+
+# scan_en also reaches the cfg_clk flip-flops. The bounds above start at
+# registers, so those paths are timed with cfg_clk in phase with clk, as the
+# shift clocks must be.
 
 # asynchronous resets
 

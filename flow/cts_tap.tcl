@@ -11,20 +11,12 @@ set ::clock_tree_built 1
 # the flow leaves free (FLOW_SCAN_FREE in flow/config.mk).
 catch {unset_case_analysis [get_ports scan_en]}
 source $project/constraints/func.sdc
-estimate_parasitics -placement
 
-# scan_en: the resizer repairs no net that a port drives, so the enable
-# gets a port buffer here, and repair_design builds its tree. (Where the
-# placement ran with the enable under case analysis it had no tree at all:
-# 28,311 loads on the port, and transitions of 270 ns.)
-set scan_enable_loads [llength [get_pins -of_objects [get_nets scan_en]]]
-if {$scan_enable_loads > 1} {
-    set bterm_box [[[ord::get_db_block] findBTerm scan_en] getBBox]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net scan_en \
-        -location [list [expr {[$bterm_box xMin] / 1000.0}] [expr {[$bterm_box yMin] / 1000.0 + 1.0}]] \
-        -buffer_name scan_en_port_buffer
-    puts "cts_tap: port buffer on scan_en ahead of $scan_enable_loads loads"
-}
+# scan_en tree, built before the parasitics are estimated: with them, each
+# insertion estimated the whole enable net again, and the step had not ended
+# after 30 minutes.
+source $project/flow/scan_enable_tree.tcl
+estimate_parasitics -placement
 repair_design_helper
 
 # leaf nets of slow clock pins split, late port registers' clock paths

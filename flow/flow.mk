@@ -26,7 +26,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/floorplan.tcl $(FLO
   $(FLOW_DIR)/post_pdn.tcl $(FLOW_DIR)/pdn_ends.tcl
 FLOW_PLACE_INPUTS = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pdn_check.tcl $(FLOW_DIR)/scan_stitch.tcl
 FLOW_CTS_INPUTS = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/cts_tap.tcl \
-  $(FLOW_DIR)/sram_clock_tap.tcl $(FLOW_DIR)/clock_fix.tcl
+  $(FLOW_DIR)/sram_clock_tap.tcl $(FLOW_DIR)/clock_fix.tcl $(FLOW_DIR)/scan_enable_tree.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_grt.tcl
 FLOW_ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl \
   $(FLOW_DIR)/clock_fix.tcl $(FLOW_DIR)/eco_corners.tcl $(FLOW_DIR)/eco_hold.tcl
