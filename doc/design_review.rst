@@ -9,7 +9,11 @@ P1. The two changes after the RTL freeze, the urgent lane priority and the
 order queue depth, were each read from the requirements, the specification
 and the change alone, with concrete cases worked cycle by cycle and in
 directed simulation, which gave A1, A2 and B1 to B3. The fix of A1 and A2
-had a reading of its own, which gave F1 and F2. Each row gives the
+had a reading of its own, which gave F1 and F2. The three changes of
+release 1.2 (the register port's request in a configuration reset, the
+context a new packet takes and the two-item place stage) were read the same
+way, with a coverage monitor and a reset sweep in directed simulation, which
+gave G1 to G6. Each row gives the
 failing case, its severity, the fix now in the specification, and the bench
 run (``test=NAME``) or flow run that covers it.
 
@@ -187,3 +191,33 @@ run (``test=NAME``) or flow run that covers it.
      - minor
      - The comments cite Throughput and Walk contexts.
      - none (text)
+   * - G1
+     - The core is in its own reset with a read waiting when ``cfg_rst_n`` falls, and the host switches to a CONTROL write of 1. The cleared request is still seen by the core, the next start reloads the held fields under it, and the core performs the write when its reset ends, with no acknowledge (26 of 51 release offsets).
+     - serious
+     - A new request also waits until the core's synchronized request, echoed back through a synchronizer, has fallen.
+     - ``test=resets``, core release sweep (0 of 51)
+   * - G2
+     - ``cfg_req`` with an asynchronous clear has no scan twin, and the scan stitch stopped on it.
+     - serious
+     - The stitch lists it with the reset synchronizer stages, and the specification's reset rules name it.
+     - the flow's scan stitch; ``make scan-sim``
+   * - G3
+     - The specification said a request still raised when a configuration reset ends is not performed, while the block takes it then.
+     - minor
+     - The specification states that such a request is taken and acknowledged after the reset.
+     - ``test=resets``
+   * - G4
+     - The two-item place stage misses the random workloads at most seeds: 3.994 to 3.999 replicas per cycle with even lanes, and the busiest lane of the uneven workload busy in 0.989 to 1.000 of the cycles.
+     - serious
+     - Listed as a miss with its cause. The rate runs use seeds 1 to 4.
+     - project check ``rates``
+   * - G5
+     - Lists of one to four nodes in one walker are read at 0.839 node per cycle against one.
+     - serious
+     - Listed as a miss with its cause (order queue and node queue depths beyond the outline's area).
+     - project check ``rates``
+   * - G6
+     - The interface said a transfer completed just before ``rst_n`` fell can be acknowledged in the core reset, while one can complete up to the second ``clk`` edge after the fall.
+     - minor
+     - The interface gives the second ``clk`` edge.
+     - ``test=reset_transfer``
