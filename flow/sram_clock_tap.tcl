@@ -214,26 +214,28 @@ proc sram_tap::run {} {
         }
         lappend report "$restored taps restored to their best measured buffer"
         estimate_parasitics -placement
-        lappend report {*}[settle $candidates $taps $mean]
+        lappend report {*}[settle $candidates $taps]
     }
     global_connect
     return [list $mean $report]
 }
 
 # Restored taps were measured beside other taps than the ones they end
-# with, and a tap on a trunk buffer slows the branch below it (r18: bank 7
-# restored at a lead of 76 ps measured 30). Each tap still more than 20 ps
-# from the aim tries the nearest buffers whose arrival fits, one at a time
-# and measured in place, and keeps the best.
-proc sram_tap::settle {candidates taps mean} {
+# with (r18: bank 7 restored at a lead of 76 ps measured 30). Each tap that
+# ends near the window's edges tries the nearest leaf buffers whose arrival
+# fits, one at a time and measured in place, and keeps the best. Trunk
+# buffers are left out, since a tap there slows every register below them
+# and moves the mean that the leads count from (r18, first try: +45 ps).
+proc sram_tap::settle {candidates taps} {
     variable aim
-    variable tolerance
-    set block [ord::get_db_block]
+    variable lead_min
+    variable lead_max
     set report {}
     dict for {index entry} $taps {
         lassign $entry sram buf
+        lassign [mean_register_arrival] mean count
         set lead [expr {$mean - [arrival "[$sram getName]/clk"]}]
-        if {abs($lead - $aim) <= $tolerance + 8} { continue }
+        if {$lead >= $lead_min + 8 && $lead <= $lead_max - 20} { continue }
         set in [$buf findITerm A]
         set best_net [$in getNet]
         set best_lead $lead
@@ -249,9 +251,17 @@ proc sram_tap::settle {candidates taps mean} {
         set tries {}
         foreach c $candidates {
             lassign $c inst a x y
-            set a [arrival "[$inst getName]/Y"]
             set dist [expr {(abs($x - $px) + abs($y - $py)) / 1000.0}]
             if {$dist > 80.0} { continue }
+            set leaf 0
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[$iterm isInputSignal] && ![string match BUF* $master] && ![string match CLKBUF* $master]} {
+                    set leaf 1
+                }
+            }
+            if {!$leaf} { continue }
+            set a [arrival "[$inst getName]/Y"]
             lappend tries [list $inst [expr {abs($mean - $a - $delay - $aim) + 0.2 * $dist}]]
         }
         foreach try [lrange [lsort -real -index 1 $tries] 0 5] {
