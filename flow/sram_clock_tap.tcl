@@ -42,10 +42,13 @@ proc sram_tap::mean_register_arrival {} {
     return [list [expr {$sum / $n}] $n]
 }
 
-# buffers of the register tree that no clock gate lies ahead of
+# buffers of the register tree that no clock gate lies ahead of, from the
+# third level down: a tap on the root or the level below it loads the whole
+# tree (r18: two SRAMs on the root slowed every register by 45 ps)
 proc sram_tap::ungated_tree_buffers {block} {
     set found {}
     set front [list [$block findNet clk]]
+    set level 0
     while {[llength $front]} {
         set next {}
         foreach net $front {
@@ -58,11 +61,14 @@ proc sram_tap::ungated_tree_buffers {block} {
                 set out [$inst findITerm Y]
                 set onet [$out getNet]
                 if {$onet eq "NULL"} { continue }
-                lappend found $inst
+                if {$level >= 2} {
+                    lappend found $inst
+                }
                 lappend next $onet
             }
         }
         set front $next
+        incr level
     }
     return $found
 }
