@@ -37,6 +37,7 @@ r15   release 1.0, clean checkout      GDS       +21.6       0            +1.4  
 r16a  hold buffers on r15's database   ECO       +21.6       n/a          +10.0 est.  n/a        n/a   stopped in routing
 r16   hold swaps on r15's database     GDS       +21.6       0            +9.4        0          n/a   34,922 (57%)
 r17   release 1.1, clean checkout      GDS       +21.6       0            +9.4        0          0; 0  34,922 (57%)
+r18   release 1.2 RTL, stopped at tap CTS       -157 est.   -117,982     -113 est.   n/a        n/a   33,463 at floorplan (54.7%)
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
 Records: r1 (trial synthesis and the context count), r2 (sustained rate and
@@ -54,4 +55,5 @@ the clock tree and ECO fixes for r12's clock misses, through make signoff),
 r15 (release 1.0, one make signoff from a clean checkout), r16 and r16a
 (where the hold margin goes, hold buffers and then threshold-voltage swaps
 on r15's routed database), r17 (release 1.1, one make signoff from a clean
-checkout).
+checkout), r18 (release 1.2's RTL and shift constraints, stopped at the
+clock tree stage's SRAM tap).
