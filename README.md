@@ -22,6 +22,18 @@ pins and the routing are release 1.0's. Release 1.0 is commit 19bcdb9 (run
 r15). It is rebuilt by cloning that commit into an empty folder and running
 `make signoff` there.
 
+Release 1.2 is in progress on this branch and is not signed off. Its RTL
+clears a register request presented in a configuration reset, gives a new
+packet an empty context first and lets the expander place the next item's
+copies on a lane before the oldest item is done; `scan_en` is now timed in
+shift, and the clock tree stage builds its tree. The flow stops at the
+clock tree stage on the new netlist (run r18, `runs/r18_release_1_2_trial.rst`),
+so no layout, sign-off run or hand-off view of release 1.2 exists yet, and
+the committed views and the figures below are release 1.1's. Two sustained
+rates are missed and listed (see Status). The ECO scripts of release 1.1,
+the hold swaps included, stay in the flow until a routed database of
+release 1.2 shows whether it still needs them.
+
 ![routed layout](runs/layout.png)
 
 The specification is `doc/plan.rst`, the port and register contract
@@ -83,13 +95,14 @@ Debian package `rumur`.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make synth floorplan place cts route eco final` | the flow, stage by stage, under `build/wigton_pre`; a stage reruns only when its inputs' contents change |
 | `make check-floorplan` | the floorplan targets on the placed database |
-| `make project-checks` | the project's own checks on the final layout: utilization, layout, SLVT share, far-bank return path, SRAM clock lead, four-state reset simulation, scan shift simulation, internal hold in the fast model's session |
+| `make project-checks` | the project's own checks on the final layout: utilization, layout, SLVT share, far-bank return path, SRAM clock lead, four-state reset simulation, scan shift simulation, internal hold in the fast model's session, and the rate runs of the testbench (random workloads at seeds 1 to 4 and mixed list lengths, outside the main bench) |
 | `make project-checks-selftest` | each of those checks on a broken input, where it must fail |
 | `make handoff handoff-check` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under `build/handoff`, and their check |
 | `make handoff-compare handoff-compare-selftest` | the worst port of each interface in flat timing against the Liberty models, one corner a session, and the comparison on a model with one output scaled, where it must fail |
 | `make handoff-views` | the abstract LEF and both Liberty models, stamped, into `handoff/views` for committing; `make signoff` builds the stamped copies and sign-off holds the committed ones to them |
 | `make picture` | the layout picture `runs/layout.png` from the final database |
 | `make model` | the protocol models (outside CI) |
+| `make formal-reg-cfg formal-reg-cfg-selftest` | the proof that the register port's surviving mutant is equivalent under the interface's host rule, and its check on a mutant that is not (outside CI; needs SymbiYosys and Yices) |
 | `make formal formal-selftest` | the equivalence proof of the surviving walker mutant, and its check on a mutant that is not equivalent (outside CI; needs SymbiYosys and Yices) |
 | `make signoff` | the flow to GDS and the stamped hand-off views, then the project's own checks beside the full sign-off run, recorded in `runs/signoff.csv` |
 
@@ -141,9 +154,28 @@ buffers were tried first, and their incremental detailed routing went over
 the whole die again at 46 GB. The project check `hold-model` holds internal
 hold in the fast model's session at 0 ps or more.
 
-`signoff/pending` is empty. Open items and known weaknesses:
+Release 1.2 (runs r18) changes the RTL three times more after freeze, each
+in the specification's list of changes after freeze with its review (Design
+review, G1 to G6). `signoff/pending` lists two misses. The rate runs miss:
+random workloads with even lane shares give 3.994 to 3.999 replicas per
+cycle against 4.000, the busiest lane of uneven ones sends in 0.989 to 1.000
+of the cycles, and lists of one to four nodes are read at 0.839 node per
+cycle against one. Reaching one node per cycle took about 2 x `CONTEXTS` + 9
+order records and six node entries a context in trials, 63% starting
+utilization against the project's 55% ceiling. The random workload of four
+replicas per cycle with unequal lane shares cannot be met by any design,
+since a lane sends one replica a cycle; the specification states the
+busiest-lane rule instead. The flow stops at the clock tree stage, whose SRAM
+tap passes do not settle on the new netlist. Release 1.1's open items
+follow, and stand for release 1.2 too:
 
-- One mutant survives the bench (bit 0 of the walker's free count forced
+- Two mutants survive the bench on release 1.2's RTL: bit 0 of the
+  walker's free count forced high, and `cfg_req` read as 0 in the register
+  port's start term. `make formal-reg-cfg` proves the second equivalent under
+  the interface's host rule (fields held while a request waits). The
+  paused-context mutant is caught by a cycle-exact round of `test=backlog`
+  that nothing at the ports confirms reached its case.
+- One mutant survived release 1.1's bench (bit 0 of the walker's free count forced
   high). `make formal` proves the mutated walker equivalent to the original
   by k-induction at 6, 8 and 12 contexts, with the hub and the expander
   replaced by the specification's rules for them (Protocol models, Walker
