@@ -2,9 +2,9 @@
 # registers, by 30 to 150 ps at the fast corner (early arrivals). The lead
 # gives the SRAM inputs their 50 ps of hold without delay chains, and its
 # upper bound keeps the E4 hold of the read data.
-# Each SRAM gets one new clock buffer at its pin, fed from the nearest
-# buffer of the ungated tree with the right arrival. The delay of the new
-# buffer and its wire is guessed, then measured, and the tap moved.
+# Each SRAM gets one new clock buffer, fed from a near buffer of the
+# ungated tree whose arrival fits. The delay of the new buffer and its wire
+# is modelled, then measured, and the tap moved until the leads settle.
 
 namespace eval sram_tap {
     variable lead_min 30.0
@@ -18,6 +18,22 @@ namespace eval sram_tap {
     variable aim 62.0
     variable tolerance 12.0
     variable buffer_master BUFx12_ASAP7_75t_L
+    # A tree buffer feeds a tap within this distance of its SRAM's clock
+    # pin, directly within the shortest one, through a repeater beyond the
+    # middle one, and feeds at most this many taps.
+    variable max_dist 300.0
+    variable direct_dist 30.0
+    variable repeat_dist 120.0
+    variable max_share 4
+    # the feed's delay model: M5's resistance (kohm/um) and capacitance
+    # (fF/um) from the platform's RC settings, the buffer's input pin (fF),
+    # and a drive resistance (kohm) and delay (ps) of the buffer at the fast
+    # corner read from a path through a tap (r18 trials)
+    variable r_um 0.0193
+    variable c_um 0.1716
+    variable c_in 1.0
+    variable r_drive 0.15
+    variable t_buf 19.0
 }
 
 proc sram_tap::arrival {pin_name} {
@@ -42,9 +58,8 @@ proc sram_tap::mean_register_arrival {} {
     return [list [expr {$sum / $n}] $n]
 }
 
-# buffers of the register tree that no clock gate lies ahead of, from the
-# third level down: a tap on the root or the level below it loads the whole
-# tree (r18: two SRAMs on the root slowed every register by 45 ps)
+# buffers of the register tree that no clock gate lies ahead of, each with
+# its level (0 for the root)
 proc sram_tap::ungated_tree_buffers {block} {
     set found {}
     set front [list [$block findNet clk]]
@@ -61,9 +76,7 @@ proc sram_tap::ungated_tree_buffers {block} {
                 set out [$inst findITerm Y]
                 set onet [$out getNet]
                 if {$onet eq "NULL"} { continue }
-                if {$level >= 2} {
-                    lappend found $inst
-                }
+                lappend found [list $inst $level]
                 lappend next $onet
             }
         }
@@ -73,12 +86,52 @@ proc sram_tap::ungated_tree_buffers {block} {
     return $found
 }
 
+# Each SRAM's tap buffer stands at its clock pin, since the pin's 25 fF at
+# the end of a long wire made a slow edge (r18 trials: 82 ps and a 206 ps
+# slew over 108 um). A tree buffer within short reach feeds the tap
+# directly. A farther one feeds it through a second buffer placed beside
+# it, and over the longest distances a repeater halfway as well. The tree
+# buffer then takes one input pin more and no wire: the register tree and
+# its mean arrival barely move (3.5 ps in the r19 trial, with three taps on
+# the root), and taps barely move each other. Taps fed over long wires straight from the tree loaded the
+# tree buffers with up to 245 um of wire each, moved their arrivals by tens
+# of picoseconds, and chased each other through twelve passes (r18).
+#
+# The delay from the feeding buffer's output to the SRAM pin is modelled
+# from the wire's RC (M5) and the buffers' delays, and each SRAM's measured
+# delay corrects the model for its later choices. Each pass measures every
+# lead with the mean read again, and moves only the taps outside the
+# tolerance.
+proc sram_tap::model_delay {dist kind} {
+    variable r_um
+    variable c_um
+    variable c_in
+    variable r_drive
+    variable t_buf
+    # kind 0: direct, 1: one feed buffer, 2: a feed buffer and a repeater
+    # halfway, which splits the wire
+    set segments [expr {max($kind, 1)}]
+    set l [expr {double($dist) / $segments}]
+    # kohm/um * fF/um * um^2 = ps
+    set wire [expr {$segments * ($r_um * $l * (0.5 * $c_um * $l + $c_in) + $r_drive * $c_um * $l)}]
+    return [expr {$wire + ($kind + 1) * $t_buf}]
+}
+
+proc sram_tap::pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc sram_tap::run {} {
     variable lead_min
     variable lead_max
     variable aim
     variable tolerance
     variable buffer_master
+    variable max_dist
+    variable direct_dist
+    variable repeat_dist
+    variable max_share
     set block [ord::get_db_block]
     set db [ord::get_db]
     set master [$db findMaster $buffer_master]
@@ -88,11 +141,10 @@ proc sram_tap::run {} {
     set report [list [format "mean register clock arrival (fast, early) %.1f ps over %d pins" $mean $count]]
 
     set candidates {}
-    foreach inst [ungated_tree_buffers $block] {
-        set a [arrival "[$inst getName]/Y"]
-        set box [$inst getBBox]
-        lappend candidates [list $inst $a [expr {([$box xMin] + [$box xMax]) / 2}] \
-            [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach found [ungated_tree_buffers $block] {
+        lassign $found inst level
+        lassign [pin_center [$inst findITerm Y]] x y
+        lappend candidates [list $inst [arrival "[$inst getName]/Y"] $x $y $level]
     }
     lappend report "[llength $candidates] buffers in the ungated register tree"
     if {![llength $candidates]} { error "sram_tap: no tree buffers found" }
@@ -103,191 +155,180 @@ proc sram_tap::run {} {
     }
     if {[llength $srams] != 21} { error "sram_tap: [llength $srams] SRAMs, expected 21" }
 
-    # buffers first, taps in passes
-    # about 0.4 ps a micron to start with
-    set delay_guess 20.0
+    set taps [dict create]
     set index 0
     foreach sram $srams {
         set iterm [$sram findITerm clk]
         if {[$iterm getNet] ne "NULL"} {
             error "sram_tap: [$sram getName] clock pin already connected"
         }
-        set name "sram_clk_tap_$index"
-        set buf [odb::dbInst_create $block $master $name]
+        set buf [odb::dbInst_create $block $master "sram_clk_tap_$index"]
         set net [odb::dbNet_create $block "sram_clk_$index"]
         $net setSigType CLOCK
         [$buf findITerm Y] connect $net
         $iterm connect $net
-        dict set taps $index [list $sram $buf $delay_guess 12.5 ""]
+        lassign [pin_center $iterm] px py
+        $buf setLocation [expr {int($px)}] [expr {int($py)}]
+        $buf setPlacementStatus PLACED
+        # sram, tap, feeding tree buffer, kind of feed, distance, and the
+        # corrections of the model for each kind
+        dict set taps $index [list $sram $buf "" 0 0.0 {0.0 0.0 0.0}]
         incr index
     }
-    # The delay from the tap's output to the SRAM pin is mostly wire, so a
-    # candidate's delay is scaled from the measured one by its distance.
-    # A tap's delay also follows the load and drive of the buffer that feeds
-    # it, so the scaled guess can be far off (20 against 39 ps in one run),
-    # and a tap then swung between two buffers. Each delay measured for an
-    # SRAM and buffer is kept and used in place of the guess, and the tap
-    # with the best measured lead is kept if the passes run out.
-    set base_delay 15.0
+
+    # measured delay by SRAM, tree buffer and kind of feed, and the best
+    # lead seen for each SRAM
     set measured [dict create]
     set best_seen [dict create]
-    for {set pass 0} {$pass < 12} {incr pass} {
-        set moved 0
-        set arrivals [dict create]
-        foreach c $candidates {
-            dict set arrivals [[lindex $c 0] getName] [arrival "[[lindex $c 0] getName]/Y"]
+    set uses [dict create]
+    for {set pass 0} {$pass < 8} {incr pass} {
+        if {$pass > 0} {
+            lassign [mean_register_arrival] mean count
+            set fresh {}
+            foreach c $candidates {
+                lset c 1 [arrival "[[lindex $c 0] getName]/Y"]
+                lappend fresh $c
+            }
+            set candidates $fresh
         }
+        set moved 0
+        set worst 0.0
         dict for {index entry} $taps {
-            lassign $entry sram buf delay dist_now tap_now
-            set iterm [$sram findITerm clk]
-            set box [$iterm getBBox]
-            set px [expr {([$box xMin] + [$box xMax]) / 2}]
-            set py [expr {([$box yMin] + [$box yMax]) / 2}]
+            lassign $entry sram buf feed chained dist_now corrections
+            lassign [pin_center [$sram findITerm clk]] px py
             if {$pass > 0} {
                 set sram_arrival [arrival "[$sram getName]/clk"]
                 set lead [expr {$mean - $sram_arrival}]
-                set delay [expr {$sram_arrival - [dict get $arrivals $tap_now]}]
-                dict set measured $index $tap_now $delay
+                set delay [expr {$sram_arrival - [arrival "[$feed getName]/Y"]}]
+                dict set measured $index "[$feed getName] $chained" $delay
+                lset corrections $chained [expr {$delay - [model_delay $dist_now $chained]}]
+                dict set taps $index [list $sram $buf $feed $chained $dist_now $corrections]
                 if {![dict exists $best_seen $index] ||
-                    abs($lead - $aim) < abs([lindex [dict get $best_seen $index] 1] - $aim)} {
-                    dict set best_seen $index [list $tap_now $lead]
+                    abs($lead - $aim) < abs([lindex [dict get $best_seen $index] 2] - $aim)} {
+                    dict set best_seen $index [list $feed $chained $lead]
                 }
+                set worst [expr {max($worst, abs($lead - $aim))}]
                 if {abs($lead - $aim) <= $tolerance} { continue }
             }
             set best ""
             set best_cost 1e30
-            set nearest ""
-            set nearest_cost 1e30
             foreach c $candidates {
-                lassign $c inst a x y
-                set a [dict get $arrivals [$inst getName]]
+                lassign $c inst a x y level
                 set dist [expr {(abs($x - $px) + abs($y - $py)) / 1000.0}]
-                if {[dict exists $measured $index [$inst getName]]} {
-                    set delay_c [dict get $measured $index [$inst getName]]
-                } else {
-                    set delay_c [expr {$base_delay + max($delay - $base_delay, 0.0) * max($dist, 5.0) / max($dist_now, 5.0)}]
+                if {$dist > $max_dist} { continue }
+                set name [$inst getName]
+                if {$inst ne $feed && [dict exists $uses $name] && [dict get $uses $name] >= $max_share} {
+                    continue
                 }
-                set lead [expr {$mean - $a - $delay_c}]
-                if {abs($lead - $aim) < $nearest_cost} {
-                    set nearest_cost [expr {abs($lead - $aim)}]
-                    set nearest [list $inst $a $dist $delay_c]
+                foreach kind {0 1 2} {
+                    # a direct feed's wire loads the tree buffer: not on the
+                    # tree's first two levels, whose load every register sees
+                    # (r18: two taps on the root slowed them by 45 ps)
+                    if {!$kind && ($dist > $direct_dist || $level < 2)} { continue }
+                    if {$kind == 2 && $dist < $repeat_dist} { continue }
+                    if {[dict exists $measured $index "$name $kind"]} {
+                        set delay_c [dict get $measured $index "$name $kind"]
+                    } else {
+                        set delay_c [expr {[model_delay $dist $kind] + [lindex $corrections $kind]}]
+                    }
+                    set lead [expr {$mean - $a - $delay_c}]
+                    # a micron of wire counts as much as 0.1 ps off the aim,
+                    # each added buffer as 2 ps, and a picosecond below the aim
+                    # twice one above it, since routed leads came out below
+                    # their estimates
+                    set off [expr {$lead < $aim ? 2.0 * ($aim - $lead) : $lead - $aim}]
+                    set cost [expr {$off + 0.1 * $dist + 2.0 * $kind}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $inst $kind $a $dist $delay_c]
+                    }
                 }
-                if {$lead < $lead_min + 10 || $lead > $aim + 25} { continue }
-                set cost [expr {$dist + abs($lead - $aim)}]
-                if {$cost < $best_cost} {
-                    set best_cost $cost
-                    set best [list $inst $a $dist $delay_c]
-                }
-            }
-            # none inside the margins: the closest lead, left to the check
-            if {$best eq ""} {
-                set best $nearest
             }
             if {$best eq ""} {
                 puts [join $report \n]
-                error "sram_tap: no tree buffer near the aim for [$sram getName] (delay $delay)"
+                error "sram_tap: no tree buffer within $max_dist um of [$sram getName]"
             }
-            lassign $best tap a dist delay_c
-            lappend report [format "pass %d %s: measured %.1f, tap %s at %.1f, %.0f um, expected %.1f" \
-                $pass [$sram getName] $delay [$tap getName] $a $dist $delay_c]
-            set in [$buf findITerm A]
-            if {[$in getNet] ne "NULL"} { $in disconnect }
-            $in connect [[$tap findITerm Y] getNet]
-            $buf setLocation [expr {int($px)}] [expr {int($py)}]
-            $buf setPlacementStatus PLACED
-            dict set taps $index [list $sram $buf $delay_c $dist [$tap getName]]
+            lassign $best tap kind a dist delay_c
+            if {$tap eq $feed && $kind == $chained} { continue }
+            lappend report [format "pass %d %s: %s from %s at %.1f, %.0f um, expected delay %.1f, lead %.1f" \
+                $pass [$sram getName] [lindex {direct chained repeated} $kind] [$tap getName] $a $dist \
+                $delay_c [expr {$mean - $a - $delay_c}]]
+            feed_tap $index $buf $tap $kind
+            if {$feed ne ""} { dict incr uses [$feed getName] -1 }
+            dict incr uses [$tap getName]
+            dict set taps $index [list $sram $buf $tap $kind $dist $corrections]
             incr moved
         }
-        lappend report "tap pass $pass: $moved taps set"
+        lappend report [format "tap pass %d: %d taps moved, worst distance from the aim %.1f ps" $pass $moved $worst]
         if {!$moved} { break }
         estimate_parasitics -placement
     }
 
-    # passes run out: each tap still outside goes back to its best measured buffer
+    # passes run out: each tap still outside the tolerance goes back to the
+    # feed that gave it its best measured lead
     if {$moved} {
         set restored 0
+        lassign [mean_register_arrival] mean count
         dict for {index entry} $taps {
-            lassign $entry sram buf delay dist_now tap_now
+            lassign $entry sram buf feed
             set lead [expr {$mean - [arrival "[$sram getName]/clk"]}]
-            if {abs($lead - $aim) <= $tolerance || ![dict exists $best_seen $index]} { continue }
-            lassign [dict get $best_seen $index] best_tap best_lead
+            if {abs($lead - $aim) <= $tolerance} { continue }
+            lassign [dict get $best_seen $index] best_feed best_kind best_lead
             if {abs($best_lead - $aim) >= abs($lead - $aim)} { continue }
-            set in [$buf findITerm A]
-            $in disconnect
-            $in connect [[[$block findInst $best_tap] findITerm Y] getNet]
-            lappend report [format "restored %s: tap %s, measured lead %.1f" [$sram getName] $best_tap $best_lead]
+            feed_tap $index $buf $best_feed $best_kind
+            lappend report [format "restored %s: from %s, measured lead %.1f" [$sram getName] \
+                [$best_feed getName] $best_lead]
             incr restored
         }
-        lappend report "$restored taps restored to their best measured buffer"
+        lappend report "$restored taps restored to their best measured feed"
         estimate_parasitics -placement
-        lappend report {*}[settle $candidates $taps]
     }
     global_connect
     return [list $mean $report]
 }
 
-# Restored taps were measured beside other taps than the ones they end
-# with (r18: bank 7 restored at a lead of 76 ps measured 30). Each tap that
-# ends near the window's edges tries the nearest leaf buffers whose arrival
-# fits, one at a time and measured in place, and keeps the best. Trunk
-# buffers are left out, since a tap there slows every register below them
-# and moves the mean that the leads count from (r18, first try: +45 ps).
-proc sram_tap::settle {candidates taps} {
-    variable aim
-    variable lead_min
-    variable lead_max
-    set report {}
-    dict for {index entry} $taps {
-        lassign $entry sram buf
-        lassign [mean_register_arrival] mean count
-        set lead [expr {$mean - [arrival "[$sram getName]/clk"]}]
-        if {$lead >= $lead_min + 8 && $lead <= $lead_max - 20} { continue }
-        set in [$buf findITerm A]
-        set best_net [$in getNet]
-        set best_lead $lead
-        set box [[$sram findITerm clk] getBBox]
-        set px [expr {([$box xMin] + [$box xMax]) / 2}]
-        set py [expr {([$box yMin] + [$box yMax]) / 2}]
-        set delay 20.0
-        foreach iterm [$best_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set delay [expr {$mean - $lead - [arrival "[[$iterm getInst] getName]/Y"]}]
-            }
+# The tap's input on the tree buffer's output net (kind 0), on a second
+# buffer beside the tree buffer (kind 1), or on a repeater halfway that
+# the second buffer drives (kind 2); the added buffers are created or
+# removed as needed.
+proc sram_tap::feed_tap {index buf tree kind} {
+    set block [ord::get_db_block]
+    set in [$buf findITerm A]
+    if {[$in getNet] ne "NULL"} { $in disconnect }
+    foreach name [list sram_clk_feed_$index sram_clk_rep_$index] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy [$block findNet $name]
         }
-        set tries {}
-        foreach c $candidates {
-            lassign $c inst a x y
-            set dist [expr {(abs($x - $px) + abs($y - $py)) / 1000.0}]
-            if {$dist > 80.0} { continue }
-            set leaf 0
-            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-                set master [[[$iterm getInst] getMaster] getName]
-                if {[$iterm isInputSignal] && ![string match BUF* $master] && ![string match CLKBUF* $master]} {
-                    set leaf 1
-                }
-            }
-            if {!$leaf} { continue }
-            set a [arrival "[$inst getName]/Y"]
-            lappend tries [list $inst [expr {abs($mean - $a - $delay - $aim) + 0.2 * $dist}]]
-        }
-        foreach try [lrange [lsort -real -index 1 $tries] 0 5] {
-            set net [[[lindex $try 0] findITerm Y] getNet]
-            $in disconnect
-            $in connect $net
-            estimate_parasitics -placement
-            set lead [expr {$mean - [arrival "[$sram getName]/clk"]}]
-            if {abs($lead - $aim) < abs($best_lead - $aim)} {
-                set best_net $net
-                set best_lead $lead
-            }
-        }
-        $in disconnect
-        $in connect $best_net
-        estimate_parasitics -placement
-        lappend report [format "settled %s: %s, measured lead %.1f" [$sram getName] [$best_net getName] \
-            [expr {$mean - [arrival "[$sram getName]/clk"]}]]
     }
-    return $report
+    set source [[$tree findITerm Y] getNet]
+    if {$kind == 0} {
+        $in connect $source
+        return
+    }
+    set box [$tree getBBox]
+    set feed [added_buffer sram_clk_feed_$index $source [$box xMax] [$box yMin]]
+    if {$kind == 2} {
+        lassign [pin_center [$buf findITerm A]] bx by
+        set feed [added_buffer sram_clk_rep_$index $feed \
+            [expr {int(([$box xMax] + $bx) / 2)}] [expr {int(([$box yMin] + $by) / 2)}]]
+    }
+    $in connect $feed
+}
+
+# a clock buffer on net 'from' at (x, y), driving a new net of its own name
+proc sram_tap::added_buffer {name from x y} {
+    variable buffer_master
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect $from
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $net
 }
 
 proc sram_tap::check {mean} {
