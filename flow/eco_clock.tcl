@@ -21,6 +21,14 @@ foreach corner {slow fast} {
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
+proc eco_clock_worst_hold {} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+set hold_before [eco_clock_worst_hold]
 
 source $::env(PROJECT_ROOT)/flow/clock_fix.tcl
 set registers [clock_fix::port_registers]
@@ -136,13 +144,13 @@ foreach row [lrange $rows end-2 end] {
 report_worst_slack -max
 report_worst_slack -min
 # An earlier clock on a branch shortens the hold paths that start there:
-# the swaps may not take hold below zero.
-set hold_after 1e9
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
-    set hold_after [expr {min($hold_after, [get_property $path_end slack])}]
-}
-if {$hold_after < 0} {
-    error "eco_clock: the swaps took hold to [format %.2f $hold_after] ps"
+# the swaps may not take hold below zero, nor lower where it was below zero
+# before them. A database that comes in under zero goes on to the hold step
+# (flow/eco_hold.tcl), which stops on what it cannot mend (run r19: -55.94
+# ps at SS before any clock swap, on the E4 read data of two banks).
+set hold_after [eco_clock_worst_hold]
+if {$hold_after < 0 && $hold_after < $hold_before - 0.005} {
+    error "eco_clock: the swaps took hold from [format %.2f $hold_before] to [format %.2f $hold_after] ps"
 }
 if {$swaps > 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -28,7 +28,7 @@ FLOW_PLACE_INPUTS = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pdn_check.tcl $(FLOW_DIR)/s
 FLOW_CTS_INPUTS = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/cts_tap.tcl \
   $(FLOW_DIR)/sram_clock_tap.tcl $(FLOW_DIR)/clock_fix.tcl $(FLOW_DIR)/scan_enable_tree.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_grt.tcl
-FLOW_ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl \
+FLOW_ECO_INPUTS = $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl \
   $(FLOW_DIR)/clock_fix.tcl $(FLOW_DIR)/eco_corners.tcl $(FLOW_DIR)/eco_hold.tcl
 FLOW_FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_final.tcl
 
@@ -85,12 +85,14 @@ route: cts
 	  LD_PRELOAD=$(FLOW_JEMALLOC) $(FLOW_ORFS) do-route && \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb)
 
-# ECO on the routed database: threshold-voltage swaps for setup, for late
-# port registers' clock paths and for hold, with no new wires
+# ECO on the routed database: nets renamed where an instance has their name,
+# threshold-voltage swaps for setup, for late port registers' clock paths
+# and for hold, with no new wires
 # It starts again from the route stage's database each time.
 eco: route
 	$(call flow_stage,eco,route,$(FLOW_ECO_INPUTS),$(FLOW_BUILD)/eco.odb, \
 	  cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_route.odb && \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_names.tcl RUN_LOG_NAME_STEM=5_3_eco_names && \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_5_eco_clock && \
