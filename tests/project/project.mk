@@ -341,3 +341,18 @@ project-selftest-rates:
 	  PROJECT_RATES_RTL=$(PROJECT_BROKEN)/rates_rtl/rtl >$(PROJECT_BROKEN)/rates-verdict.log 2>&1; \
 	status=$$?; \
 	$(call project_caught,rates,$(PROJECT_BROKEN)/rates-verdict.log,^rates: FAIL [1-9] of 9 runs failed)
+
+# scan_en's setup at SS and hold at FF in shift on the final database, for
+# the integration note (a report, not one of the checks above)
+.PHONY: scan-en-timing
+scan-en-timing:
+	@mkdir -p $(PROJECT_BUILD)
+	SCAN_EN_LIBS="$(HANDOFF_SLOW_LIBS)" SCAN_EN_ODB=$(PROJECT_ODB) SCAN_EN_SPEF=$(PROJECT_SPEF) \
+	  SCAN_EN_SDC=constraints/shift.sdc SCAN_EN_DELAY=max \
+	  $(PROJECT_OPENROAD) -threads 2 scripts/scan_en_timing.tcl >$(PROJECT_BUILD)/scan_en_ss.log 2>&1 \
+	  || { tail -5 $(PROJECT_BUILD)/scan_en_ss.log; exit 1; }
+	SCAN_EN_LIBS="$(HANDOFF_FAST_LIBS)" SCAN_EN_ODB=$(PROJECT_ODB) SCAN_EN_SPEF=$(PROJECT_SPEF) \
+	  SCAN_EN_SDC=constraints/shift.sdc SCAN_EN_DELAY=min \
+	  $(PROJECT_OPENROAD) -threads 2 scripts/scan_en_timing.tcl >$(PROJECT_BUILD)/scan_en_ff.log 2>&1 \
+	  || { tail -5 $(PROJECT_BUILD)/scan_en_ff.log; exit 1; }
+	@grep -h '^scan_en_' $(PROJECT_BUILD)/scan_en_ss.log $(PROJECT_BUILD)/scan_en_ff.log
