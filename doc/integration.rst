@@ -73,10 +73,10 @@ chains 0 to 14 and 2.5 ns on ``cfg_clk`` for chain 15. In shift both clocks
 run at 10 ns and every port has 3.0 ns. In shift, ``scan_en`` is budgeted
 on ``clk`` and also reaches the 90 ``cfg_clk`` flip-flops, which are timed
 with the two shift clocks in phase, so the tester must drive them in phase.
-Its tree is built by the clock tree stage, and no routed figure of it exists
-yet (run r18 stopped in that stage). On release 1.1's placement the stage's
-estimate gave +5.9 ns of setup at SS and +126 ps of hold at FF from
-``scan_en``. The budgets count from the mean
+Its tree is built by the clock tree stage. On run r19's routed database
+(release 1.2's layout, extracted) ``make scan-en-timing`` reads +5,793.9 ps
+of setup at SS and +129.8 ps of hold at FF from ``scan_en``, over 29,871
+endpoints. The budgets count from the mean
 clock arrival at the block's registers (``at_mean_arrival`` in the
 constraints), so they hold only while the neighbour's registers are clocked
 at that same time. Every input is assumed to be driven by a
