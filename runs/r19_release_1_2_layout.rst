@@ -56,7 +56,7 @@ global route        22 min       no overflow, 28.4% of the resources; after repa
 detailed route      2 h 18 min   0 violations after the last pass (40,432 after the first), 48.3 GB peak with jemalloc
 ECO                 15 min       25 nets renamed; 0 setup swaps (setup +11.26 ps at SS); 17 hold swaps, hold +17.20 (SS), +17.43 (TT), +10.02 ps (FF) on its extraction
 final               20 min       23,220 um2 of cells besides the macros, 31,565 timing repair buffers (3,037 um2)
-sign-off run        FILL
+sign-off run        1 h 29 min   SIGNOFF FAIL: 27 passed, failed rebuilt and crossings; project checks 8 of 9 passed, rates failed as listed
 =================== ============ ===========================================
 
 Detailed routing peaked at 48.3 GB of the machine's 48 GB (r17: 44.9 GB):
@@ -113,3 +113,59 @@ the paths that start at ``scan_en``: setup +5,793.9 ps at SS and hold
 +129.8 ps at FF, over 29,871 endpoints each. Run on the same database with
 ``constraints/func.sdc``, which holds ``scan_en`` at 0, it stopped with "no
 min path from scan_en", as it must.
+
+Sign-off
+--------
+
+``make signoff JOBS=8`` ran the flow from the ECO stage on, built the
+stamped hand-off views, and ran the full sign-off run beside the project's
+own checks. Its summary::
+
+    PASS  slack        48 of 48 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed (130 of the die's 648 windows)
+    PASS  lvs, electrical, ir, power, clocks, gatesim, equiv, mutants, coverage, bench, goals
+    FAIL  rebuilt      1 of 3 items passed
+            fail handoff/views/wigton_pre_slow.lib: 1 entries differ from build/handoff/views/wigton_pre_slow.lib
+            fail handoff/views/wigton_pre_fast.lib: 1 entries differ from build/handoff/views/wigton_pre_fast.lib
+    FAIL  crossings    5 of 8 items passed
+            fail unlisted/func: u_reg_core.u_req_sync.q (clk) to u_reg_cfg.u_request_sync.stage1 (cfg_clk)
+            fail unlisted/shift: the same
+            fail synchroniser/u_reg_cfg.cfg_req: u_reg_core.u_req_sync.stage2: matches no crossing
+    SIGNOFF FAIL wigton_pre (not signed off): 27 passed; failed: crossings, rebuilt
+
+``rebuilt`` held the committed Liberty views, still release 1.1's, to the
+ones built from r19's database; the LEF was equal. ``make handoff-views``
+then replaced the committed views with r19's. The crossing list named the
+core's echo of the register request by the synchronizer's second stage,
+which synthesis names after the module's output (``u_req_sync.q``); the
+entry now names it so. Both corrections are meant to pass in the clean
+checkout's run, which has not been made.
+
+Figures (the sign-off command's, on the routed database with extracted
+parasitics): setup +11.3 ps at SS in func (r17: +21.6), hold +17.2 ps (SS),
++15.1 ps (TT) and +7.9 ps (FF), at least 6 ps as the hold margin asks;
+shift setup +568.0 ps at SS; cell area 22,965 um2 and 61.0% of the core
+(r17: 57.0%); IR drop 2.41% on VDD and 2.20% on VSS; power 160.8 mW at TT;
+clock-pin slew 38.1 ps at TT; port register skew 33.8 ps (SS), 21.5 ps
+(TT), 15.1 ps (FF); coverage 99.7% of lines and 99.6% of branches; mutants
+96.7% and 95% (control), with the two survivors proved equivalent by
+``make formal`` and ``make formal-reg-cfg``.
+
+The project's checks::
+
+    floorplan: PASS utilization 54.7% at floorplan
+    layout: PASS all passed
+    slvt: PASS SLVT 10.18% of cells, at most 25%
+    bank-path: PASS far bank E4 to E7 worst slack 276.9 ps, at least 0
+    sram-tap: PASS least SRAM clock lead 52.0 ps, 30 to 150
+    xcheck: PASS 1107 core samples, 206 configuration samples, 8 replicas, 1 counts
+    scan: PASS 29453 flip-flops in chains, 9 excluded, 1974 shifts, 2147 scan_out checks, 471248 flip-flop checks, 21 SRAMs compared
+    hold-model: PASS internal hold 10.48 ps in the fast model's session, at least 0
+    rates: FAIL 8 of 9 runs failed (3.994 to 3.999 even, 0.989 to 1.000 busiest lane, 0.8393 mixed)
+    project-checks: 1 of 9 failed
+
+Not run on r19's database: ``make handoff-check``, ``make handoff-compare``
+and its selftest, so the integration note's latency table is still r17's.
+Not done: the clean checkout's ``make signoff`` of release 1.2, about four
+hours with this layout's two hours of detailed routing.

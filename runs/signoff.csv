@@ -1,6 +1,6 @@
 name,figure,value
 wigton_pre,bench_arbitration_max_count_cycles,42
-wigton_pre,bench_counts_per_cycle,1.998
+wigton_pre,bench_counts_per_cycle,1.997
 wigton_pre,bench_descriptors_per_cycle,2
 wigton_pre,bench_far_bank_latency_cycles,7
 wigton_pre,bench_hot_group_replicas_per_cycle,4
@@ -20,16 +20,16 @@ wigton_pre,bench_walker2_1group_nodes_per_cycle,1
 wigton_pre,bench_walker2_4group_nodes_per_cycle,1
 wigton_pre,bench_walker3_1group_nodes_per_cycle,1
 wigton_pre,bench_walker3_4group_nodes_per_cycle,1
-wigton_pre,cell_area_um2,20554.2
+wigton_pre,cell_area_um2,22965
 wigton_pre,core_area_um2,61222
 wigton_pre,die_area_um2,63508.1
-wigton_pre,excepted_endpoints,356
-wigton_pre,exceptions,18
-wigton_pre,hold_slack_ns,0.009435
+wigton_pre,excepted_endpoints,360
+wigton_pre,exceptions,17
+wigton_pre,hold_slack_ns,0.007883
 wigton_pre,max_delays_ns,0.943
 wigton_pre,period_ns,0.943
-wigton_pre,power_mw,158.128
-wigton_pre,setup_slack_ns,0.021552
-wigton_pre,synth_cells,98809
-wigton_pre,timed_endpoints,119136
-wigton_pre,wire_length_um,907781
+wigton_pre,power_mw,160.774
+wigton_pre,setup_slack_ns,0.011258
+wigton_pre,synth_cells,121639
+wigton_pre,timed_endpoints,152765
+wigton_pre,wire_length_um,1.06224e+06

@@ -57,7 +57,7 @@ reason = "each reset is asserted asynchronously and released through its own dom
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_cfg.cfg_req", "u_reg_core.core_ack", "u_core_reset.reset", "u_reg_core.u_req_sync.stage2"]
+from = ["u_reg_cfg.cfg_req", "u_reg_core.core_ack", "u_core_reset.reset", "u_reg_core.u_req_sync.q"]
 reason = "register port request and acknowledge, the core reset as the configuration side records it, and the core's view of the request back to the configuration side, each into a two-stage synchronizer"
 
 [[crossing]]

@@ -26,13 +26,19 @@ Release 1.2 is in progress on this branch and is not signed off. Its RTL
 clears a register request presented in a configuration reset, gives a new
 packet an empty context first and lets the expander place the next item's
 copies on a lane before the oldest item is done; `scan_en` is now timed in
-shift, and the clock tree stage builds its tree. The flow stops at the
-clock tree stage on the new netlist (run r18, `runs/r18_release_1_2_trial.rst`),
-so no layout, sign-off run or hand-off view of release 1.2 exists yet, and
-the committed views and the figures below are release 1.1's. Two sustained
-rates are missed and listed (see Status). The ECO scripts of release 1.1,
-the hold swaps included, stay in the flow until a routed database of
-release 1.2 shows whether it still needs them.
+shift, and the clock tree stage builds its tree. Run r19
+(`runs/r19_release_1_2_layout.rst`) took it through the flow to GDS in the
+working tree and ran `make signoff` on the result: every timing, physical
+and electrical check of the sign-off command passed. Two checks failed. One
+is `rebuilt`: the committed Liberty views were still release 1.1's, and
+r19's are committed since. The other is `crossings`: one list entry named
+the core's echo of the register request by a register name that synthesis
+does not keep. The project check `rates` fails as listed (see Status).
+Release 1.2 exists only once one `make signoff` from a clean checkout of
+its commit has run (about four hours), and that has not been done yet. Until
+then the README's figures are release 1.1's, and r19's stand beside them.
+The ECO scripts of release 1.1 stay in the flow: on r19's routed database
+the hold step still swapped 17 cells.
 
 ![routed layout](runs/layout.png)
 
@@ -45,38 +51,41 @@ protocol models `doc/models.rst`. Run records are in `runs/`.
 Figures are from run r17, release 1.1 (`runs/r17_release_1_1.rst`): the
 sign-off command on the routed database with extracted parasitics, and the
 project's own checks, both run by `make signoff` from a clean checkout of
-commit 9270649. The last column gives release 1.0's figure (run r15) where
-it differs. Paths through the SRAMs rest on their typical-only timing views,
+commit 9270649. The r15 column gives release 1.0's figure where it
+differs. The r19 column is release 1.2's layout, made in the working tree
+(synthesis to placement kept from run r18) with `make signoff`, before its
+views were committed: it is not a release figure until a clean checkout
+repeats it. Paths through the SRAMs rest on their typical-only timing views,
 so they are estimates.
 
-| target | limit | measured (r17) | r15 | source |
-| --- | --- | --- | --- | --- |
-| sustained replicas per cycle | at least 4.0 | 4.0 on the RTL and on both netlists |  | signoff `bench`, `gatesim` |
-| farthest-bank node read | at most 7 cycles | 7 cycles |  | signoff `goals` |
-| walker read rate, one-node lists | `min(CONTEXTS/8, 1)` = 1 node per cycle | 1.000 at every walker, one group and four groups |  | bench `test=latency` |
-| urgent lane priority | a waiting walker served within the bound | 118, 156 and 19 cycles against 200, 200 and 100 |  | bench `test=urgent` |
-| core clock, setup slack, func, SS | 0 or more at 943 ps | +21.6 ps |  | signoff `slack` |
-| hold slack, func and shift | 0 or more | +9.4 ps (FF), +10.7 ps (TT), +11.4 ps (SS) | +2.0, +1.4, +2.4 ps | signoff `slack` |
-| hold margin in the block | at least 6 ps at every corner and mode, for flat top-level timing | +9.4 ps | +1.4 ps | signoff `slack` |
-| internal hold, fast model's session | 0 or more | +9.47 ps | +2.03 ps | `make project-checks` (hold-model) |
-| cost of the hold margin | reported | 192 cells swapped to a slower threshold voltage, no buffers, cell area and utilization unchanged | | `flow/eco_hold.tcl` |
-| scan shift, setup | 0 or more at 10 ns | +513 ps (SS) |  | signoff `slack` |
-| farthest-bank return path slack (E4 to E7) | 0 or more | +214.1 ps |  | `make project-checks` (bank-path) |
-| synthesized cells | about 97,000 planned, at most 194,000 | 98,809 |  | signoff `size` |
-| outline | 179.28 x 354.24 um die (63,508 um2) | as required |  | signoff `goals`, `make project-checks` (layout) |
-| starting utilization | 50% | 50.9% at floorplan, 57.0% routed |  | `make project-checks` (floorplan), signoff `placement` |
-| SLVT share | at most 25% | 13.10% |  | `make project-checks` (slvt) |
-| pins and layers | M6 west and east, M5 north and south, signals M1 to M7 | as required |  | `make project-checks` (layout) |
-| reserved M7 tracks | one in three free | kept |  | `make project-checks` (layout) |
-| static IR drop | at most 3% per rail | VDD 2.40%, VSS 2.19% |  | signoff `ir` |
-| power, TT, workload | reported | 158.1 mW |  | signoff `power` |
-| SRAM clock lead, fast corner | 30 to 150 ps | 47.1 ps at the least |  | `make project-checks` (sram-tap) |
-| clock-pin slew, TT | at most 60 ps | 38.2 ps |  | signoff `clocks` |
-| port register skew | at most 5% of the period (47.15 ps) | 45.0 ps (SS), 34.6 ps (TT), 29.1 ps (FF) |  | signoff `clocks` |
-| routing, DRC, LVS | clean | clean |  | signoff `routing`, `drc`, `lvs` |
-| data slew, capacitance, fanout | the Liberty limits | within |  | signoff `electrical` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.5%; 96.7% and 100%, with one survivor proved equivalent |  | signoff `coverage`, `mutants`; `make formal` |
-| hand-off views | built from the final database, committed ones equal | `make handoff handoff-check handoff-compare` pass on r17's database; the committed LEF and Liberty equal the rebuilt ones |  | `make handoff-*`, signoff `rebuilt` |
+| target | limit | measured (r17) | r15 | r19, release 1.2 in the working tree | source |
+| --- | --- | --- | --- | --- | --- |
+| sustained replicas per cycle | at least 4.0 | 4.0 on the RTL and on both netlists |  | 4.0 on the bench's balanced workload; random workloads missed (Status) | signoff `bench`, `gatesim` |
+| farthest-bank node read | at most 7 cycles | 7 cycles |  | 7 cycles | signoff `goals` |
+| walker read rate, one-node lists | `min(CONTEXTS/8, 1)` = 1 node per cycle | 1.000 at every walker, one group and four groups |  | 1.000; one- to four-node lists 0.839, missed (Status) | bench `test=latency` |
+| urgent lane priority | a waiting walker served within the bound | 118, 156 and 19 cycles against 200, 200 and 100 |  | passes (bench) | bench `test=urgent` |
+| core clock, setup slack, func, SS | 0 or more at 943 ps | +21.6 ps |  | +11.3 ps | signoff `slack` |
+| hold slack, func and shift | 0 or more | +9.4 ps (FF), +10.7 ps (TT), +11.4 ps (SS) | +2.0, +1.4, +2.4 ps | +7.9 ps (FF), +15.1 ps (TT), +17.2 ps (SS) | signoff `slack` |
+| hold margin in the block | at least 6 ps at every corner and mode, for flat top-level timing | +9.4 ps | +1.4 ps | +7.9 ps | signoff `slack` |
+| internal hold, fast model's session | 0 or more | +9.47 ps | +2.03 ps | +10.48 ps | `make project-checks` (hold-model) |
+| cost of the hold margin | reported | 192 cells swapped to a slower threshold voltage, no buffers, cell area and utilization unchanged | | 15,265 hold buffers in the clock tree stage and 601 at global route, 17 cells swapped in the ECO stage (runs/r19) | `flow/eco_hold.tcl`, the flow's repair |
+| scan shift, setup | 0 or more at 10 ns | +513 ps (SS) |  | +568.0 ps (SS); `scan_en` +5,793.9 ps (SS), hold +129.8 ps (FF) | signoff `slack` |
+| farthest-bank return path slack (E4 to E7) | 0 or more | +214.1 ps |  | +276.9 ps | `make project-checks` (bank-path) |
+| synthesized cells | about 97,000 planned, at most 194,000 | 98,809 |  | 120,893 (121,639 as sign-off counts them) | signoff `size` |
+| outline | 179.28 x 354.24 um die (63,508 um2) | as required |  | as required | signoff `goals`, `make project-checks` (layout) |
+| starting utilization | 50% | 50.9% at floorplan, 57.0% routed |  | 54.7% at floorplan, 61.0% routed | `make project-checks` (floorplan), signoff `placement` |
+| SLVT share | at most 25% | 13.10% |  | 10.18% | `make project-checks` (slvt) |
+| pins and layers | M6 west and east, M5 north and south, signals M1 to M7 | as required |  | as required | `make project-checks` (layout) |
+| reserved M7 tracks | one in three free | kept |  | kept | `make project-checks` (layout) |
+| static IR drop | at most 3% per rail | VDD 2.40%, VSS 2.19% |  | VDD 2.41%, VSS 2.20% | signoff `ir` |
+| power, TT, workload | reported | 158.1 mW |  | 160.8 mW | signoff `power` |
+| SRAM clock lead, fast corner | 30 to 150 ps | 47.1 ps at the least |  | 52.0 ps at the least | `make project-checks` (sram-tap) |
+| clock-pin slew, TT | at most 60 ps | 38.2 ps |  | 38.1 ps | signoff `clocks` |
+| port register skew | at most 5% of the period (47.15 ps) | 45.0 ps (SS), 34.6 ps (TT), 29.1 ps (FF) |  | 33.8 ps (SS), 21.5 ps (TT), 15.1 ps (FF) | signoff `clocks` |
+| routing, DRC, LVS | clean | clean |  | clean | signoff `routing`, `drc`, `lvs` |
+| data slew, capacitance, fanout | the Liberty limits | within |  | within | signoff `electrical` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.5%; 96.7% and 100%, with one survivor proved equivalent |  | 99.7% and 99.6%; 96.7% and 95%, with two survivors proved equivalent | signoff `coverage`, `mutants`; `make formal` |
+| hand-off views | built from the final database, committed ones equal | `make handoff handoff-check handoff-compare` pass on r17's database; the committed LEF and Liberty equal the rebuilt ones |  | built from r19's database and committed; sign-off's `rebuilt` failed in r19 against release 1.1's views, which were then replaced | `make handoff-*`, signoff `rebuilt` |
 
 ## Tools
 
@@ -165,9 +174,17 @@ order records and six node entries a context in trials, 63% starting
 utilization against the project's 55% ceiling. The random workload of four
 replicas per cycle with unequal lane shares cannot be met by any design,
 since a lane sends one replica a cycle; the specification states the
-busiest-lane rule instead. The flow stops at the clock tree stage, whose SRAM
-tap passes do not settle on the new netlist. Release 1.1's open items
-follow, and stand for release 1.2 too:
+busiest-lane rule instead. The clock tree stage's SRAM tap was reworked for
+it (run r19): each tap buffer stands at its SRAM's clock pin and is fed
+through a buffer beside a tree buffer, so that the register tree takes no
+wire. The new netlist costs 15,265 hold buffers in the clock tree stage,
+where release 1.1's took 2,150 or so: scan hops from registers behind clock
+gates into the ungated register tree meet up to 60 ps of skew (runs/r19);
+balancing the two was not tried. Detailed routing peaked at 48.3 GB, at the
+machine's limit. The ECO stage now renames nets that carry an instance's
+name before its extraction, since the SPEF reader dropped the inner nodes of
+the SRAM clock feeds, which the tap names after their buffers. Release 1.1's
+open items follow, and stand for release 1.2 too:
 
 - Two mutants survive the bench on release 1.2's RTL: bit 0 of the
   walker's free count forced high, and `cfg_req` read as 0 in the register
