@@ -139,8 +139,11 @@ ones built from r19's database; the LEF was equal. ``make handoff-views``
 then replaced the committed views with r19's. The crossing list named the
 core's echo of the register request by the synchronizer's second stage,
 which synthesis names after the module's output (``u_req_sync.q``); the
-entry now names it so. Both corrections are meant to pass in the clean
-checkout's run, which has not been made.
+entry now names it so. On r19's database, ``signoff run --only crossings``
+then passed 8 of 8 items and ``signoff run --only rebuilt`` 3 of 3, each in
+a folder of its own. The full run from a clean checkout, which would show
+both beside every other check, has not been made. ``--record`` wrote r19's
+figures into ``runs/signoff.csv``.
 
 Figures (the sign-off command's, on the routed database with extracted
 parasitics): setup +11.3 ps at SS in func (r17: +21.6), hold +17.2 ps (SS),

@@ -33,7 +33,8 @@ and electrical check of the sign-off command passed. Two checks failed. One
 is `rebuilt`: the committed Liberty views were still release 1.1's, and
 r19's are committed since. The other is `crossings`: one list entry named
 the core's echo of the register request by a register name that synthesis
-does not keep. The project check `rates` fails as listed (see Status).
+does not keep; it is corrected. Run alone on r19's database afterwards,
+each of the two checks passed. The project check `rates` fails as listed (see Status).
 Release 1.2 exists only once one `make signoff` from a clean checkout of
 its commit has run (about four hours), and that has not been done yet. Until
 then the README's figures are release 1.1's, and r19's stand beside them.
