@@ -212,9 +212,9 @@ run (``test=NAME``) or flow run that covers it.
      - Listed as a miss with its cause. The rate runs use seeds 1 to 4.
      - project check ``rates``
    * - G5
-     - Lists of one to four nodes in one walker are read at 0.839 node per cycle against one.
+     - Lists of one to four nodes in one walker are read at 0.839 node per cycle against one, and one group of four-node lists at 0.960 (run r20).
      - serious
-     - Listed as a miss with its cause (order queue and node queue depths beyond the outline's area).
+     - Listed as a miss with its cause (order queue and node queue depths beyond the outline's area); the specification names both cases among the slower ones.
      - project check ``rates``
    * - G6
      - The interface said a transfer completed just before ``rst_n`` fell can be acknowledged in the core reset, while one can complete up to the second ``clk`` edge after the fall.

@@ -236,13 +236,18 @@ These cases run slower:
 * All copies on one lane: one replica per cycle.
 * Lists longer than ``NODE_DEPTH`` nodes pause at the head of the expander
   for a read loop every ``NODE_DEPTH`` nodes.
-* Lists of different lengths in one walker: about 0.84 node per cycle for
-  lists of one to four nodes. The expander takes packets in arrival order,
-  so a short list's nodes wait in its context's node queue while an older
-  list is still being read, and that context's next walk waits for room.
-  One node per cycle needs about ``2 * CONTEXTS`` + 9 records in the order
-  queue and six node queue entries a context, which the outline's area does
-  not hold.
+* Lists that fill their context's node queue, at ``CONTEXTS`` = 8. One
+  group of four-node lists is read at 0.960 node per cycle (run r20),
+  because a walk restarted in a context whose four entries are still queued
+  pauses. The expander takes packets in arrival order, so a packet's nodes
+  stay in its context's node queue until every older packet has been
+  expanded. Once every context is busy, the next packet starts in the
+  context whose walk has just ended, and its walk waits for room there.
+  Lists of one to four nodes in one walker are read at 0.839 node per cycle
+  (runs r18 and r19) for the same cause, since a short list's nodes also
+  wait behind an older list that is still being read. One node per cycle
+  needs about ``2 * CONTEXTS`` + 9 records in the order queue and six node
+  queue entries a context, which the outline's area does not hold.
 * A mirror copy takes an expansion cycle of its own, so one group of
   mirrored one-node lists is read at 0.5 node per cycle.
 * A single group, or a single packet, with a long list: one node per 8 cycles,
@@ -335,10 +340,12 @@ Walk contexts
 -------------
 
 Each walker has ``CONTEXTS`` contexts (range 6 to 12). The block uses 8,
-the count whose netlist comes nearest the planned size of about 97,000 cells
-while every bench figure holds (Size). At 6 contexts the sustained workload
-gave 3.995 replicas per cycle, below the required four. At 7 and at 8 every
-figure holds, and 8 reads one node per cycle a walker against 0.875 at 7.
+the count whose netlist came nearest the planned size of about 97,000 cells
+while every figure of the main bench held (Size). At 6 contexts the balanced
+workload gave 3.995 replicas per cycle, below the required four. At 8 the
+balanced workload gives 4.000 and one-node lists are read at one node per
+cycle a walker, against 0.875 at 7. At 8 the random workloads and lists
+that fill a context's node queue are missed (Throughput).
 A context
 holds one packet's walk: the current pointer, the hop count and the packet's
 drain epoch. A context is freed in the cycle its walk ends, and may take the
@@ -744,10 +751,13 @@ Size
 ----
 
 The planned size is about 97,000 cells at ``CONTEXTS`` = 8, from trial
-synthesis, and the specification's ceiling is twice that. The queues, not the
-contexts, set most of it (run r1). With the order queue at ``CONTEXTS`` + 5
-records, both counts that keep the sustained rate were synthesized and run
-through the whole bench (run r11).
+synthesis, and the specification's ceiling is twice that. The present
+netlist, release 1.2's at ``CONTEXTS`` = 8, has 120,893 cells after
+synthesis, 24.6% above the plan, and starts at 54.7% utilization at the
+floorplan (run r18). The queues, not the contexts, set most of it (run r1).
+The count was chosen on release 1.0's RTL: with the order queue at
+``CONTEXTS`` + 5 records, both counts that kept the balanced workload's rate
+were synthesized and run through the whole bench (run r11).
 
 .. list-table::
    :header-rows: 1
@@ -774,8 +784,8 @@ through the whole bench (run r11).
      - 1.000
      - 42
 
-Eight contexts come within 1.7% of the planned size and seven 4.8% below it,
-so the block uses 8.
+In run r11 eight contexts came within 1.7% of the planned size and seven
+4.8% below it, so the block uses 8.
 
 Power and IR drop
 -----------------

@@ -63,7 +63,7 @@ so they are estimates.
 | --- | --- | --- | --- | --- | --- |
 | sustained replicas per cycle | at least 4.0 | 4.0 on the RTL and on both netlists |  | 4.0 on the bench's balanced workload; random workloads missed (Status) | signoff `bench`, `gatesim` |
 | farthest-bank node read | at most 7 cycles | 7 cycles |  | 7 cycles | signoff `goals` |
-| walker read rate, one-node lists | `min(CONTEXTS/8, 1)` = 1 node per cycle | 1.000 at every walker, one group and four groups |  | 1.000; one- to four-node lists 0.839, missed (Status) | bench `test=latency` |
+| walker read rate, one-node lists | `min(CONTEXTS/8, 1)` = 1 node per cycle | 1.000 at every walker, one group and four groups |  | 1.000; one- to four-node lists 0.839 and one group of four-node lists 0.960 (r20), missed (Status) | bench `test=latency` |
 | urgent lane priority | a waiting walker served within the bound | 118, 156 and 19 cycles against 200, 200 and 100 |  | passes (bench) | bench `test=urgent` |
 | core clock, setup slack, func, SS | 0 or more at 943 ps | +21.6 ps |  | +11.3 ps | signoff `slack` |
 | hold slack, func and shift | 0 or more | +9.4 ps (FF), +10.7 ps (TT), +11.4 ps (SS) | +2.0, +1.4, +2.4 ps | +7.9 ps (FF), +15.1 ps (TT), +17.2 ps (SS) | signoff `slack` |
@@ -170,7 +170,9 @@ review, G1 to G6). `signoff/pending` lists two misses. The rate runs miss:
 random workloads with even lane shares give 3.994 to 3.999 replicas per
 cycle against 4.000, the busiest lane of uneven ones sends in 0.989 to 1.000
 of the cycles, and lists of one to four nodes are read at 0.839 node per
-cycle against one. Reaching one node per cycle took about 2 x `CONTEXTS` + 9
+cycle against one, and one group of four-node lists at 0.960 (run r20): a
+walk restarted in a context whose four node entries are still queued pauses
+(the specification's Throughput, the slower cases). Reaching one node per cycle took about 2 x `CONTEXTS` + 9
 order records and six node entries a context in trials, 63% starting
 utilization against the project's 55% ceiling. The random workload of four
 replicas per cycle with unequal lane shares cannot be met by any design,
