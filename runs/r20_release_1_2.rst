@@ -34,6 +34,27 @@ waits for room.
 Sign-off from a clean checkout
 ------------------------------
 
-In progress: commit 04c3258 was cloned into an empty folder, with ``build/``
-a link to an empty cache folder, and ``make signoff JOBS=8`` started there.
-Synthesis gave a netlist identical to run r19's (``1_2_yosys.v``).
+Commit 04c3258 was cloned into an empty folder, with ``build/`` a link to an
+empty cache folder, and ``make signoff JOBS=8`` ran there once, from
+synthesis to the sign-off run, with the flow at 12 threads. The run was
+still in detailed routing when this record was first written; the rows
+below stop where it stood.
+
+=================== ============ ===========================================
+stage               time         result
+=================== ============ ===========================================
+synthesis           4 min        120,893 cells; netlist identical to r19's
+floorplan           5 min        54.7% utilization
+placement           48 min       database identical to r19's
+clock tree, tap     49 min       cells, nets and locations identical to r19's
+global route        39 min       guides identical to r19's; no overflow
+detailed route      running      iterations 0 and 1 as r19's: 40,432 and 4,489 violations; peak 47.2 GB so far
+=================== ============ ===========================================
+
+From the SRAM tap on, the database files differ from r19's in a few bytes
+(30 bytes of ``4_2_cts_tap.odb`` and ``4_cts.odb``, both of the same size
+as r19's), while every instance, master, location, orientation, net, pin
+connection, placement status and non-default rule read the same in a dump
+of both (OpenROAD, ``4_cts.odb``). The clock fix step's log lists the same
+swaps in another order. The global route's guides are identical.
+

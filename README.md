@@ -36,8 +36,12 @@ the core's echo of the register request by a register name that synthesis
 does not keep; it is corrected. Run alone on r19's database afterwards,
 each of the two checks passed. The project check `rates` fails as listed (see Status).
 Release 1.2 exists only once one `make signoff` from a clean checkout of
-its commit has run (about four hours), and that has not been done yet. Until
-then the README's figures are release 1.1's, and r19's stand beside them.
+its commit has passed. Run r20 (`runs/r20_release_1_2.rst`) is that run for
+commit 04c3258, and it had not ended when this was written: it takes about
+seven and a half hours, and up to global route it repeated r19's netlist,
+placement and guides. Until it ends, the README's figures are release 1.1's,
+and r19's stand beside them. Starting utilization is 54.7% against the
+requirements' 50% (release 1.1: 50.9%), listed in `signoff/pending`.
 The ECO scripts of release 1.1 stay in the flow: on r19's routed database
 the hold step still swapped 17 cells.
 
