@@ -8,13 +8,14 @@ at the edges, its supply pins on M9, and every third M7 track left free for
 routes of the top level. The block's floorplan is described in the Wigton-PRE
 floorplan note, its ports and registers in the Wigton-PRE interface.
 
-Figures come from run r17, the release 1.1 run: one ``make signoff`` from a
-clean checkout of commit 9270649 with an empty build folder, unless a row
-names another run. Release 1.1 differs from release 1.0 (run r15) only in
-192 cells that the ECO stage swapped to a slower threshold voltage for hold
-margin, so its pins, abstract and clock tree are release 1.0's. The
-committed abstract and models were built from run r16's database, which r17
-rebuilt, and r17's sign-off held them to the views that it rebuilt.
+Figures come from run r20, the release 1.2 run: one ``make signoff`` from a
+clean checkout of commit 04c3258 with an empty build folder, unless a row
+names another run. Release 1.2 keeps release 1.1's outline, pin order and
+edges and reserved M7 tracks; its netlist, clock tree and routing are new.
+The committed abstract and models were built from run r19's database, and
+the port comparison below was made on it. Run r20 rebuilt that database and
+those views from a clean checkout, and its sign-off held the committed views
+to the ones that it rebuilt.
 
 Outline and orientation
 =======================
@@ -74,9 +75,9 @@ run at 10 ns and every port has 3.0 ns. In shift, ``scan_en`` is budgeted
 on ``clk`` and also reaches the 90 ``cfg_clk`` flip-flops, which are timed
 with the two shift clocks in phase, so the tester must drive them in phase.
 Its tree is built by the clock tree stage. On run r19's routed database
-(release 1.2's layout, extracted) ``make scan-en-timing`` reads +5,793.9 ps
-of setup at SS and +129.8 ps of hold at FF from ``scan_en``, over 29,871
-endpoints. The budgets count from the mean
+(release 1.2's layout, extracted, which run r20 rebuilt) ``make
+scan-en-timing`` reads +5,793.9 ps of setup at SS and +129.8 ps of hold at
+FF from ``scan_en``, over 29,871 endpoints. The budgets count from the mean
 clock arrival at the block's registers (``at_mean_arrival`` in the
 constraints), so they hold only while the neighbour's registers are clocked
 at that same time. Every input is assumed to be driven by a
@@ -89,7 +90,7 @@ Clocks
 ``clk`` (943 ps) and ``cfg_clk`` (5.0 ns) are asynchronous to each other.
 Insertion delay is counted from the clock pin of the block, after the
 driver that the constraints place at the pin. The table is the latency part
-of r17's port comparison (``make handoff-compare``).
+of the port comparison on r19's database (``make handoff-compare``).
 
 .. list-table::
    :header-rows: 1
@@ -100,30 +101,28 @@ of r17's port comparison (``make handoff-compare``).
      - SRAM clock pins, earliest to latest (ps)
    * - ``clk``
      - SS
-     - 292.0, 366.7, 466.7 (28,432 pins)
-     - 155.4 to 290.8 (21 pins)
+     - 261.5, 346.6, 417.8 (29,368 pins)
+     - 168.0 to 264.1 (21 pins)
    * - ``clk``
      - FF
-     - 171.9, 219.9, 274.0
-     - 98.6 to 177.6
+     - 154.3, 207.4, 251.6
+     - 103.6 to 159.6
    * - ``cfg_clk``
      - SS
-     - 66.5, 75.2, 84.5 (92 pins)
+     - 67.4, 77.0, 87.1 (94 pins)
      -
    * - ``cfg_clk``
      - FF
-     - 38.5, 44.3, 50.3
+     - 39.1, 45.6, 52.5
      -
 
-With the ``BUFx4_ASAP7_75t_R`` driver of the constraints included, r17's
-sign-off read a mean register arrival of 414.3 ps (SS), 305.9 ps (TT) and
-245.6 ps (FF) on ``clk``, and 94.4, 67.8 and 53.8 ps on ``cfg_clk``. The port
-registers of ``clk`` must lie within 47.15 ps of the mean, and all 1,044 do
-at every corner. The farthest is ``g_quad[3].u_quad.e2_reg_wdata[4]``, which
-is clocked 45.0 ps ahead of the mean at SS (369.3 ps), 34.6 ps ahead at TT
-and 29.1 ps ahead at FF.
+With the ``BUFx4_ASAP7_75t_R`` driver of the constraints included, r20's
+sign-off read a mean register arrival of 390.9 ps (SS), 287.9 ps (TT) and 230.6 ps (FF) on ``clk``, and 96.6, 69.6 and 55.4 ps
+on ``cfg_clk``. The port registers of ``clk`` must lie within 47.15 ps of
+the mean, and all 1,045 do at every corner. The farthest at SS and TT is
+``g_expander[2].u_expander.g_context[4].u_nodes.g_entry[2].u_entry.q[10]``, clocked 33.8 ps after the mean at SS (424.7 ps) and 21.5 ps after it at TT, and at FF ``u_slots.slot_credit_q[2]``, 15.1 ps after the mean.
 The SRAM clock pins are tapped ahead of the register tree on purpose, so they
-lead it, by 47.1 ps at the least at the fast corner (r17,
+lead it, by 52.0 ps at the least at the fast corner (r20,
 ``make project-checks``, sram-tap).
 
 The top level must deliver ``clk`` to each copy early by the block's mean
@@ -132,7 +131,8 @@ block's pins, it must then meet the arcs below, which the timing models hold.
 An input must arrive no later than its setup before the clock edge at the
 ``clk`` pin and stay until its hold after it. A negative setup means that the
 input may arrive after the edge. Outputs give the clock-to-out delay at 5 fF.
-Each row is the worst port of its interface in r17's port comparison.
+Each row is the worst port of its interface in the port comparison on
+r19's database.
 
 .. list-table::
    :header-rows: 1
@@ -145,47 +145,47 @@ Each row is the worst port of its interface in r17's port comparison.
      - FF hold (ps)
      - FF clock-to-out, early (ps)
    * - ingress
-     - 26.1 (``ing0_valid``)
-     - 322.3 (``ing1_desc[8]``)
-     - 664.5 (``ing1_ready``)
-     - 11.4 (``ing0_valid``)
-     - 189.4 (``ing1_desc[94]``)
-     - 321.2 (``ing1_ready``)
+     - 59.1 (``ing0_valid``)
+     - 309.3 (``ing1_valid``)
+     - 674.4 (``ing0_ready``)
+     - 35.4 (``ing0_valid``)
+     - 196.2 (``ing0_desc[75]``)
+     - 309.4 (``ing1_ready``)
    * - slot
-     - -129.8 (``slot0_credit``)
-     - 292.8 (``slot1_credit``)
-     - 572.0 (``slot0_data[124]``)
-     - -103.6 (``slot0_credit``)
-     - 183.8 (``slot1_credit``)
-     - 241.1 (``slot0_valid``)
+     - -106.7 (``slot3_credit``)
+     - 248.4 (``slot1_credit``)
+     - 576.6 (``slot3_data[9]``)
+     - -99.2 (``slot3_credit``)
+     - 174.3 (``slot1_credit``)
+     - 243.1 (``slot0_data[67]``)
    * - count
      -
      -
-     - 727.2 (``cnt0_handle[0]``)
+     - 700.3 (``cnt1_copies[6]``)
      -
      -
-     - 292.0 (``cnt1_valid``)
+     - 251.9 (``cnt0_copies[9]``)
    * - register, on ``cfg_clk``
-     - 363.0 (``reg_req``)
-     - 33.2 (``reg_addr[5]``)
-     - 300.9 (``reg_rdata[24]``)
-     - 176.8 (``reg_req``)
-     - 28.1 (``reg_addr[5]``)
-     - 113.7 (``reg_ack``)
+     - 447.5 (``reg_req``)
+     - 33.4 (``reg_wdata[28]``)
+     - 302.6 (``reg_rdata[4]``)
+     - 228.3 (``reg_req``)
+     - 30.2 (``reg_addr[7]``)
+     - 115.7 (``reg_rdata[0]``)
    * - scan, func
-     - -69.0 (``scan_in[10]``)
-     - 324.2 (``scan_in[11]``)
-     - 642.5 (``scan_out[12]``)
-     - -23.8 (``scan_in[10]``)
-     - 187.1 (``scan_in[5]``)
-     - 246.5 (``scan_out[9]``)
+     - -72.4 (``scan_in[2]``)
+     - 294.1 (``scan_in[8]``)
+     - 673.2 (``scan_out[4]``)
+     - -40.5 (``scan_in[2]``)
+     - 171.6 (``scan_in[0]``)
+     - 244.2 (``scan_out[7]``)
 
 The block keeps at least 6 ps of hold slack inside it, above the 8 ps hold
 uncertainty, since flat timing of a top level has read hold inside a block 4
-to 6 ps worse than the block timed alone. Its worst hold slack at r17's
-sign-off is +9.4 ps (FF), +10.7 ps (TT) and +11.4 ps (SS), in both modes, and
-every internal hold path reads +9.47 ps or more in the session that writes
-the fast model. Hold across the block boundary should still be confirmed in
+to 6 ps worse than the block timed alone. Its worst hold slack at r20's
+sign-off is +7.9 ps (FF), +15.1 ps (TT), +17.2 ps (SS), in both modes, and every internal hold path reads
++10.48 ps or more in the session that writes the fast model (r19's
+database). Hold across the block boundary should still be confirmed in
 flat timing of the pipe with the block's netlist and SPEF, not on the fast
 model alone.
 
@@ -196,8 +196,8 @@ Timing models
 ``wigton_pre_fast.lib`` (FF) serves hold. Both describe the func mode with
 ``scan_en`` low. The tool's ``write_timing_model`` leaves out the derates and
 the port loads, and its arcs differed from the flat timing at the ports by 2
-to 87 ps, each time on the optimistic side (measured on r10b, not repeated on
-r15 or r17). Each setup, hold and clock-to-out arc is therefore set from the flat
+to 87 ps, each time on the optimistic side (measured on r10b, not repeated on a
+later run). Each setup, hold and clock-to-out arc is therefore set from the flat
 timing at its port under the sign-off constraints, with extracted parasitics and the block's own derates
 (5% on cells and wires, 10% on SRAM arcs). The top level must not derate the
 model's arcs again. The slow model holds the late clock-to-out delays and the
@@ -214,10 +214,12 @@ check. There is no model of the shift mode.
 ``make handoff-compare`` holds the worst input and output of each interface
 to the models, corner by corner, each in its own OpenROAD session on the
 routed database and SPEF under ``constraints/func.sdc``. It fails where a
-model differs by more than 1 ps. On r17 it passed, with every figure within
-0.001 ps of its model, and a slow model with the clock-to-out tables of
-``slot0_data[124]`` made 5% longer failed it by 28.6 ps
-(``make handoff-compare-selftest``).
+model differs by more than 1 ps. On r19's database it passed, with every
+figure within 0.001 ps of its model, and a slow model with the clock-to-out
+tables of ``slot3_data[9]`` made 5% longer failed it by 28.8 ps
+(``make handoff-compare-selftest``). ``make handoff-check`` passed the views
+and failed, as it must, a copy without the ``clk`` pin and setup arcs
+(``make handoff-check-selftest``).
 
 Resets
 ======
@@ -250,8 +252,8 @@ Scan
 
 ``scan_en`` high selects shift. It must be held low in functional mode, where
 the models assume it, and the SRAMs keep chip and write enable off while it
-is high. The 16 chains were stitched at placement in run r17, as in r15, and
-the lengths below were traced from r15's final database.
+is high. The 16 chains were stitched at placement, and the lengths below
+were traced from run r19's final database, which run r20 rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -260,22 +262,24 @@ the lengths below were traced from r15's final database.
      - clock
      - flip-flops each
      - ``scan_out`` relative to ``scan_in``
-   * - 0, 1, 8, 9
+   * - 0 to 3, 6 to 9, 11, 12
      - ``clk``
-     - 1,896
+     - 1,958
      - true
-   * - 2 to 7, 10 to 14
+   * - 4, 5, 10, 13, 14
      - ``clk``
-     - 1,895
+     - 1,957
      - inverted
    * - 15
      - ``cfg_clk``
      - 88
      - true
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 28,517
-flip-flops in all. Seven flip-flops stay out of them: the two of each reset
-synchronizer and the first stages of three handshake synchronizers. The
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 29,453
+flip-flops in all. Nine flip-flops stay out of them: the two of each reset
+synchronizer, the register port's request flag, which the configuration
+reset synchronizer clears, and the first stages of four handshake
+synchronizers. The
 listing, flip-flop by flip-flop, is ``build/wigton_pre/scan_chains.txt``
 after a flow run.
 
@@ -289,20 +293,20 @@ height (16 for VDD, 17 for VSS), and the top level connects to them on M9.
    :header-rows: 1
 
    * - figure
-     - value, r17
+     - value, r20
    * - static drop inside the block, VDD
-     - 2.40% (16.8 mV), at the session table
+     - 2.41% (16.9 mV), at the session table
    * - static drop inside the block, VSS
-     - 2.19% (15.3 mV), at the session table
+     - 2.20% (15.4 mV), at the session table
    * - block power, workload at TT
-     - 158.1 mW
+     - 160.8 mW
    * - macro power assumed for IR
      - 3.5 mW for each ``fakeram_256x64``, 1 mW for the session table (71 mW)
 
 The drop is measured from the block's M9 pins with ideal supplies, against
 the specification's 3% of 0.70 V (21 mV) per rail. The top level's drop to
 the pins adds to it, so the grid of the pipe must keep its own share within
-the remaining 4.2 mV on VDD and 5.7 mV on VSS if the whole stays within 3%.
+the remaining 4.1 mV on VDD and 5.6 mV on VSS if the whole stays within 3%.
 
 Reserved tracks and keep-outs
 =============================
@@ -310,7 +314,7 @@ Reserved tracks and keep-outs
 The top level may route on the M7 tracks at 0.016 + 0.192 k um from the
 block's origin (934 tracks), over the whole height. The block has no metal in
 them, and the abstract leaves them open (checked by the abstract builder on
-r15's final database). All other M1 to M9 area is taken by the block, except
+r19's final database: 934 tracks open, no block metal in them). All other M1 to M9 area is taken by the block, except
 a cut of one track pitch around each signal pin on M5 and M6. The pins are
 0.32 um deep.
 
@@ -338,7 +342,7 @@ points them at another run's results folder.
    * - timing models, SS and FF
      - ``build/handoff/wigton_pre_slow.lib``, ``wigton_pre_fast.lib``
      - ``make handoff`` (``handoff/timing_model.tcl``)
-   * - committed abstract and models, held to r17's
+   * - committed abstract and models, held to r20's
      - ``handoff/views/``
      - ``make handoff-views``
    * - pin order
@@ -351,23 +355,25 @@ points them at another run's results folder.
 What is not signed off
 ======================
 
-The block is signed off: run r17's ``make signoff`` ended in SIGNOFF PASS.
+The block is signed off: run r20's ``make signoff`` ended in SIGNOFF PASS.
 What follows rests on an estimate or lies outside what sign-off judged.
 
 - Every path through an SRAM, and so every far-bank read stage, rests on the
   typical-only SRAM timing views and is an estimate. Power and IR drop rest
   on the assumed SRAM power and are estimates too.
 - The SRAMs are black boxes in DRC and LVS. The GDS was traced to the cells'
-  pins, with no device extraction, since the kit has no LVS deck. In r17 the
+  pins, with no device extraction, since the kit has no LVS deck. In r20 the
   DRC deck ran on 130 of the 648 windows of the die.
-- Hold inside the block keeps +9.4 ps at the least (r17, FF), which covers
+- Hold inside the block keeps +7.9 ps at the least (r20, FF), which covers
   the 4 to 6 ps that flat timing of a top level has read worse than a block
   alone (the sign-off command's closing notes for the kit, at 160,000
   cells). The top level must still time hold flat, with the block's netlist
   and SPEF and its own clock driver, before tape-out. The session that
-  writes the fast model has no input drivers. It reads every internal hold
-  path at +9.47 ps or more, and the ingress inputs lower (the models carry
-  those as hold arcs for the assumed driver).
+  writes the fast model has no input drivers. On r19's database it read
+  every internal hold path at +10.48 ps or more, and its worst hold, -4.62
+  ps, on a path from an input, whose edge no driver slows there. The models
+  carry the inputs' hold as arcs for the assumed driver, and flat timing with
+  that driver reads +7.88 ps at the worst input (``ing0_desc[75]``, FF).
 - The models cover the func mode only. Reset arcs are the tool's own, and the
   setup and hold arcs hold for the assumed input driver.
 - The comparison of models and flat timing covers the worst port of each

@@ -39,6 +39,7 @@ r16   hold swaps on r15's database     GDS       +21.6       0            +9.4  
 r17   release 1.1, clean checkout      GDS       +21.6       0            +9.4        0          0; 0  34,922 (57%)
 r18   release 1.2 RTL, stopped at tap CTS       -157 est.   -117,982     -113 est.   n/a        n/a   33,463 at floorplan (54.7%)
 r19   release 1.2, new SRAM tap        GDS       +11.3       0            +7.9        0          0; 0  22,965 (61%)
+r20   release 1.2, clean checkout      GDS       +11.3       0            +7.9        0          0; 0  22,965 (61%)
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
 
 Records: r1 (trial synthesis and the context count), r2 (sustained rate and
@@ -58,4 +59,5 @@ r15 (release 1.0, one make signoff from a clean checkout), r16 and r16a
 on r15's routed database), r17 (release 1.1, one make signoff from a clean
 checkout), r18 (release 1.2's RTL and shift constraints, stopped at the
 clock tree stage's SRAM tap), r19 (release 1.2's layout with the reworked
-SRAM tap, in the working tree, through make signoff).
+SRAM tap, in the working tree, through make signoff), r20 (release 1.2, one
+make signoff from a clean checkout).
