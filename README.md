@@ -133,8 +133,9 @@ run r9. Each change after freeze has its reason in the specification's list
 of changes after freeze and a design review of its own (Design review); the
 run records give the story of each. `CONTEXTS` is 8.
 
-`signoff/pending` lists one miss, the project check `rates`, which runs the
-testbench's rate workloads outside the main bench:
+`signoff/pending` lists the starting utilization (below) and one failed
+check, the project check `rates`, which runs the testbench's rate workloads
+outside the main bench:
 
 - Random workloads (the specification's Throughput): with even lane shares
   they give 3.994 to 3.999 replicas per cycle against 4.000, and the busiest lane
@@ -158,14 +159,13 @@ Weaknesses and open items:
   50% (release 1.1: 50.9%). The outline is fixed since freeze, and release
   1.2's RTL synthesizes to 120,893 cells against release 1.1's 98,830 (run
   r18). The project's floorplan check holds 45 to 55% and passes.
-
 - The clock tree stage adds 15,265 hold buffers (release 1.1: about 2,150):
   scan hops from registers behind clock gates into the ungated register tree
   meet up to 60 ps of skew (run r19). Balancing the gated branches against
   the free ones was not tried. Routed utilization is 61.0% (release 1.1:
   57.0%).
-- Detailed routing peaked at 48.4 GB (48,378,316 kB, run r20) with jemalloc (run r20), within a few
-  GB of the machine's 48 GB. The flow runs at 12 threads (`FLOW_CORES`,
+- Detailed routing peaked at 48,378,316 kB (46.1 GiB) with jemalloc (run
+  r20), within 1 GiB of the machine's 47 GiB. The flow runs at 12 threads (`FLOW_CORES`,
   part of each stage's key).
 - The SRAM clock tap names its feed nets after their buffers. The ECO stage
   renames such nets before its extraction (`flow/eco_names.tcl`), since the
