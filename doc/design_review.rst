@@ -212,7 +212,7 @@ run (``test=NAME``) or flow run that covers it.
      - Listed as a miss with its cause. The rate runs use seeds 1 to 4.
      - project check ``rates``
    * - G5
-     - Lists of one to four nodes in one walker are read at 0.839 node per cycle against one, and one group of four-node lists at 0.960 (run r20).
+     - Lists of one to four nodes in one walker are read at 0.839 node per cycle against one at ``CONTEXTS`` = 8 (run r20) and at 0.961 to 0.965 at 12 (run r21), and one group of four-node lists at 0.960 at 8 (run r20).
      - serious
      - Listed as a miss with its cause (order queue and node queue depths beyond the outline's area); the specification names both cases among the slower ones.
      - project check ``rates``

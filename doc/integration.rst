@@ -355,7 +355,19 @@ points them at another run's results folder.
 What is not signed off
 ======================
 
-The block is signed off: run r20's ``make signoff`` ended in SIGNOFF PASS.
+Release 1.2 (commit 04c3258) is not signed off. Run r20's ``make signoff``
+from a clean checkout ended in SIGNOFF PASS (29 checks), and the project
+check ``rates`` failed on two throughput misses that the top level sees
+(the specification's Throughput, the slower cases):
+
+- Random workloads: with even lane shares the block sends 3.994 to 3.999
+  replicas per cycle against four, and the busiest lane of uneven shares
+  sends in 0.989 to 1.000 of the cycles against every cycle.
+- Lists that fill their context's node queue are read at less than one node
+  per cycle a walker: with the block's eight contexts, lists of one to four
+  nodes in one walker at 0.839 node per cycle (0.836 to 0.844 at six seeds,
+  run r21), and one group of four-node lists at 0.960.
+
 What follows rests on an estimate or lies outside what sign-off judged.
 
 - Every path through an SRAM, and so every far-bank read stage, rests on the

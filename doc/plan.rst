@@ -236,16 +236,17 @@ These cases run slower:
 * All copies on one lane: one replica per cycle.
 * Lists longer than ``NODE_DEPTH`` nodes pause at the head of the expander
   for a read loop every ``NODE_DEPTH`` nodes.
-* Lists that fill their context's node queue, at ``CONTEXTS`` = 8. One
-  group of four-node lists is read at 0.960 node per cycle (run r20),
-  because a walk restarted in a context whose four entries are still queued
-  pauses. The expander takes packets in arrival order, so a packet's nodes
-  stay in its context's node queue until every older packet has been
-  expanded. Once every context is busy, the next packet starts in the
-  context whose walk has just ended, and its walk waits for room there.
-  Lists of one to four nodes in one walker are read at 0.839 node per cycle
-  (runs r18 and r19) for the same cause, since a short list's nodes also
-  wait behind an older list that is still being read. One node per cycle
+* Lists that fill their context's node queue. The expander takes packets
+  in arrival order, so a packet's nodes stay in its context's node queue
+  until every older packet has been expanded. Once every context is busy,
+  the next packet starts in the context whose walk has just ended, and its
+  walk waits for room there. One group of four-node lists is read at 0.960
+  node per cycle at ``CONTEXTS`` = 8 (run r20), since a walk restarted in a
+  context whose four entries are still queued pauses, and at 1.000 at 12
+  (run r21). Lists of one to four nodes in one walker are read at 0.836 to
+  0.844 node per cycle at 8 and 0.961 to 0.965 at 12 (run r21, seeds 1 to
+  6), since a short list's nodes also wait behind an older list that is
+  still being read. Other counts were not measured. One node per cycle at 8
   needs about ``2 * CONTEXTS`` + 9 records in the order queue and six node
   queue entries a context, which the outline's area does not hold.
 * A mirror copy takes an expansion cycle of its own, so one group of
@@ -344,8 +345,9 @@ the count whose netlist came nearest the planned size of about 97,000 cells
 while every figure of the main bench held (Size). At 6 contexts the balanced
 workload gave 3.995 replicas per cycle, below the required four. At 8 the
 balanced workload gives 4.000 and one-node lists are read at one node per
-cycle a walker, against 0.875 at 7. At 8 the random workloads and lists
-that fill a context's node queue are missed (Throughput).
+cycle a walker, against 0.875 at 7. At 8 the random workloads are missed,
+and lists that fill a context's node queue are read below one node per
+cycle at 8 and at 12 (Throughput).
 A context
 holds one packet's walk: the current pointer, the hop count and the packet's
 drain epoch. A context is freed in the cycle its walk ends, and may take the

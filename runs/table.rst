@@ -37,7 +37,7 @@ r15   release 1.0, clean checkout      GDS       +21.6       0            +1.4  
 r16a  hold buffers on r15's database   ECO       +21.6       n/a          +10.0 est.  n/a        n/a   stopped in routing
 r16   hold swaps on r15's database     GDS       +21.6       0            +9.4        0          n/a   34,922 (57%)
 r17   release 1.1, clean checkout      GDS       +21.6       0            +9.4        0          0; 0  34,922 (57%)
-r18   release 1.2 RTL, stopped at tap CTS       -157 est.   -117,982     -113 est.   n/a        n/a   33,463 at floorplan (54.7%)
+r18   release 1.2 RTL, stopped at tap  CTS       -157 est.   -117,982     -113 est.   n/a        n/a   33,463 at floorplan (54.7%)
 r19   release 1.2, new SRAM tap        GDS       +11.3       0            +7.9        0          0; 0  22,965 (61%)
 r20   release 1.2, clean checkout      GDS       +11.3       0            +7.9        0          0; 0  22,965 (61%)
 ===== ================================ ========= =========== ============ =========== ========== ===== ==================
@@ -60,4 +60,6 @@ on r15's routed database), r17 (release 1.1, one make signoff from a clean
 checkout), r18 (release 1.2's RTL and shift constraints, stopped at the
 clock tree stage's SRAM tap), r19 (release 1.2's layout with the reworked
 SRAM tap, in the working tree, through make signoff), r20 (release 1.2, one
-make signoff from a clean checkout).
+make signoff from a clean checkout). Run r21 (the read rate of lists that
+fill a node queue at 8 and 12 contexts) ran the bench on the RTL alone and
+has no row.

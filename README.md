@@ -7,13 +7,14 @@ copy into four 128-bit recirculation slot lanes, with one copy count per
 packet back to the buffer manager. It is one flat ASAP7 block with 21 SRAM
 macros, clocked at 943 ps at the SS corner.
 
-The block is signed off, and this is release 1.2, commit 04c3258. Run r20
+This is release 1.2, commit 04c3258, and it is not signed off. Run r20
 cloned that commit into an empty folder and ran one `make signoff`: the
-flow to GDS, the hand-off views and the full sign-off run ended in SIGNOFF
-PASS, with all 29 checks that apply passed. Of the project's own nine
-checks, eight passed and `rates` failed as listed (Status, and
-`signoff/pending`). The commits after 04c3258 change only run records,
-documents and the rows of `signoff/pending`.
+flow to GDS, the hand-off views and the sign-off command's run ended in
+SIGNOFF PASS, with all 29 checks that apply passed, but the project check
+`rates` failed on the two throughput misses listed in `signoff/pending`
+(Status). The design is signed off only when such a run gives SIGNOFF
+PASS and the project's own checks pass. The commits after 04c3258 change
+only run records, documents and the rows of `signoff/pending`.
 
 Release 1.2 mends four faults of the RTL and one gap in the constraints of
 release 1.1. A register request presented in the first cycles of a
@@ -21,11 +22,12 @@ configuration reset is no longer performed; a new packet takes an empty
 context first; the expander places the next item's copies on a lane before
 the oldest item is done; and `scan_en` is timed in shift. It keeps release
 1.1's outline, pin order and edges and reserved M7 tracks, and meets again
-every limit that release 1.1 met. Starting utilization rose from 50.9% to
-54.7% against the requirements' 50%, since the netlist grew by 22% in an
-outline fixed at freeze (Status). Two figures of the specification's
-throughput are still missed and listed (Status): the random workloads and
-lists that fill a context's node queue.
+every sign-off limit that release 1.1 met. It does not meet the starting
+utilization that release 1.1 met: 54.7% against the requirements' 50%
+(release 1.1: 50.9%), since the netlist grew by 22% in an outline fixed at
+freeze (Status). Two figures of the specification's throughput are
+missed and listed (Status): the random workloads and lists that fill a
+context's node queue.
 
 Release 1.1 is commit 9270649 (run r17) and release 1.0 commit 19bcdb9 (run
 r15). Each is rebuilt by cloning its commit into an empty folder and running
@@ -54,7 +56,7 @@ so they are estimates.
 | --- | --- | --- | --- | --- |
 | sustained replicas per cycle | at least 4.0 | 4.0 on the bench's balanced workload, on the RTL and on both netlists; random workloads missed: 3.994 to 3.999 with even lanes, busiest lane of uneven ones busy in 0.989 to 1.000 of the cycles (Status) | random workloads 3.990 to 3.997 and 0.979 to 0.994 (r18, release 1.1's RTL) | signoff `bench`, `gatesim`; `make project-checks` (rates) |
 | farthest-bank node read | at most 7 cycles | 7 cycles |  | signoff `goals` |
-| walker read rate | `min(CONTEXTS/8, 1)` = 1 node per cycle | 1.000 on one-node lists at every walker, one group and four groups; one- to four-node lists 0.839 and one group of four-node lists 0.960, missed (Status) | one- to four-node lists 0.840 | bench `test=latency`; `make project-checks` (rates) |
+| walker read rate | `min(CONTEXTS/8, 1)` = 1 node per cycle | 1.000 on one-node lists at every walker, one group and four groups; at `CONTEXTS` = 8, one- to four-node lists 0.839 and one group of four-node lists 0.960, missed (Status, which gives 12 contexts too) | one- to four-node lists 0.840 | bench `test=latency`; `make project-checks` (rates) |
 | urgent lane priority | a waiting walker served within the bound | 118, 156 and 19 cycles against 200, 200 and 100 |  | bench `test=urgent` |
 | core clock, setup slack, func, SS | 0 or more at 943 ps | +11.3 ps | +21.6 ps | signoff `slack` |
 | hold slack, func and shift | 0 or more | +7.9 ps (FF), +15.1 ps (TT), +17.2 ps (SS) | +9.4 ps (FF), +10.7 ps (TT), +11.4 ps (SS) | signoff `slack` |
@@ -128,7 +130,9 @@ settings and hooks (`flow/config.mk` and one settings file a stage):
 
 ## Status
 
-Release 1.2 is signed off (run r20). The RTL and outline were frozen after
+Release 1.2 is not signed off: run r20's `make signoff` ended in SIGNOFF
+PASS (29 checks), and the project check `rates` failed on the two
+throughput misses below. The RTL and outline were frozen after
 run r9. Each change after freeze has its reason in the specification's list
 of changes after freeze and a design review of its own (Design review); the
 run records give the story of each. `CONTEXTS` is 8.
@@ -144,14 +148,17 @@ outside the main bench:
   lane, and an expander whose two items both wait on one full lane queue
   stops feeding the others. A place stage of three and four items gave
   3.997 and 4.000 at one seed (run r18); its cost was not synthesized.
-- Read rate of lists that fill a context's node queue: lists of one to four
-  nodes in one walker are read at 0.839 node per cycle (run r20) and one
-  group of four-node lists at 0.960 (run r20), against one. A packet's
-  nodes stay in its context's node queue until every older packet has been
-  expanded, so a walk restarted in that context pauses. One node per cycle
-  took about 2 x `CONTEXTS` + 9 order records and six node entries a
-  context in trials, 153,835 cells and 63% starting utilization against the
-  project's 55% ceiling (run r18).
+- Read rate of lists that fill a context's node queue (the specification's
+  Throughput, the slower cases): at `CONTEXTS` = 8, lists of one to four
+  nodes in one walker are read at 0.839 node per cycle (run r20; 0.836 to
+  0.844 at seeds 1 to 6, run r21) and one group of four-node lists at 0.960
+  (run r20), against one. At 12 contexts the mixed lists give 0.961 to 0.965
+  and the four-node group 1.000 (run r21); other counts were not measured.
+  A packet's nodes stay in its context's node queue until every older
+  packet has been expanded, so a walk restarted in that context pauses. One
+  node per cycle at 8 took about 2 x `CONTEXTS` + 9 order records and six
+  node entries a context in trials, 153,835 cells and 63% starting
+  utilization against the project's 55% ceiling (run r18).
 
 Weaknesses and open items:
 
