@@ -241,7 +241,7 @@ These cases run slower:
   until every older packet has been expanded. Once every context is busy,
   the next packet starts in the context whose walk has just ended, and its
   walk waits for room there. One group of four-node lists is read at 0.960
-  node per cycle at ``CONTEXTS`` = 8 (run r20), since a walk restarted in a
+  node per cycle at ``CONTEXTS`` = 8 (run r20), where a walk restarted in a
   context whose four entries are still queued pauses, and at 1.000 at 12
   (run r21). Lists of one to four nodes in one walker are read at 0.836 to
   0.844 node per cycle at 8 and 0.961 to 0.965 at 12 (run r21, seeds 1 to
